@@ -34,6 +34,10 @@ set typical_only [get_lib_cells */fakeram7_256x32]
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
+# The kit's own slew limit, set here as well because the slice views carry none, so long wires into
+# slice pins are buffered.
+set_max_transition 320 [current_design]
+
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -2,7 +2,7 @@
 # here the slow corner sets setup and the fast one hold.
 define_corners slow fast
 foreach {corner code} {slow SS fast FF} {
-  foreach vt {L R} {
+  foreach vt {L R SL} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${code}_nldm_2*]] 0]
     }

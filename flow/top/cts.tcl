@@ -3,6 +3,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 read_db $build/3_place.odb
 read_constraints
+set_wire_rc -clock -layer M5
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $build/reports
@@ -10,6 +11,9 @@ file mkdir $reports
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The platform's clock wire estimate (51 ohm/um, read with the constraints) is well above any
+# clock layer's, so clock wires are estimated as M5 after every reading.
 set_wire_rc -clock -layer M5
 
 # The tree builder would put the counter SRAMs and the slices on one macro tree with the clock
@@ -28,8 +32,10 @@ foreach inst [macros_of slc_slice] {
   $iterm disconnect
 }
 
+# Levels are balanced across the clock gates, which otherwise drive their registers two or three
+# levels above the ungated ones.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets
 
 # Each SRAM clock pin joins the nearest leaf net of the register tree that the tree builder made
 # from its own clock net, never a net behind a clock gate.
@@ -83,7 +89,7 @@ proc delay_loads {loads prefix x y measure target} {
     }
     set source [[lindex $loads 0] getNet]
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    set net [odb::dbNet_create $block ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
     $net setSigType CLOCK
     foreach iterm $loads {
       $iterm disconnect
@@ -106,24 +112,71 @@ proc input_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-# The slices are fed by a trunk of their own from the clock port, buffered along its length.
+# The slices are fed by a trunk of their own: a BUFx12f at the clock port, then one at each
+# slice clock pin along the south strip, each driving the next segment east and a BUFx4 for its
+# slice. The BUFx4 keeps the slice pin's load off the trunk, so the later delay buffers ahead of
+# a slice leave the other slices' arrivals as they were.
+proc place_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
 set clock_port_net [[$block findBTerm clk] getNet]
 set tree_loads [input_loads $clock_port_net]
 lassign [port_location clk] port_x port_y
-set trunk [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] slice_clock_trunk]
-set trunk_net [odb::dbNet_create $block slice_clock_trunk]
-$trunk_net setSigType CLOCK
+set trunk [place_buffer slice_clock_trunk BUFx12f_ASAP7_75t_L [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]]
 [$trunk findITerm A] connect $clock_port_net
-[$trunk findITerm Y] connect $trunk_net
-$trunk setLocation $port_x $port_y
-$trunk setPlacementStatus PLACED
+set net [clock_net slice_clock_trunk_net]
+[$trunk findITerm Y] connect $net
+set trunk_y 20.0
+set index 0
 foreach iterm $slice_clock_iterms {
-  $iterm connect $trunk_net
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set tap [place_buffer slice_clock_tap_$index BUFx12f_ASAP7_75t_L $x $trunk_y]
+  [$tap findITerm A] connect $net
+  set net [clock_net slice_clock_tap_${index}_net]
+  [$tap findITerm Y] connect $net
+  set pin_buffer [place_buffer slice_clock_pin_$index BUFx4_ASAP7_75t_L $x $trunk_y]
+  [$pin_buffer findITerm A] connect $net
+  set pin_net [clock_net slice_clock_pin_${index}_net]
+  [$pin_buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  incr index
 }
-repair_clock_nets -max_wire_length 180
+detailed_placement
+
+# Every slice pin is brought to the latest one's arrival by buffers between its tap and the pin.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+proc slice_pin_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+}
+set latest 0.0
+foreach inst [macros_of slc_slice] {
+  puts [format "%s/clk: %.1f ps from the trunk" [$inst getName] [slice_pin_arrival $inst]]
+  set latest [expr {max($latest, [slice_pin_arrival $inst])}]
+}
+foreach inst [macros_of slc_slice] {
+  set iterm [$inst findITerm clk]
+  lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] x y
+  delay_loads [list $iterm] [$inst getName]_clock_delay $x $y "slice_pin_arrival $inst" [expr {$latest + 6}]
+}
 
 set ::clock_tree_built 1
 read_constraints
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/cts_latency_unbalanced.rpt
 
@@ -165,11 +218,19 @@ detailed_placement
 report_clock_skew -digits 1 > $reports/cts_skew.rpt
 report_clock_latency -digits 1 > $reports/cts_latency.rpt
 
-# Setup repair holds scan_en and test_mode at their functional values, and hold repair leaves them
-# free so that shift paths are repaired too.
+# Each slice_id bit gets a tie cell of its own beside the slice pin, since one tie cell for all
+# four slices leaves a wire of 400 um.
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 2 $tie
+}
+estimate_parasitics -placement
 repair_design
+
+# Setup repair holds scan_en and test_mode at their functional values, and hold repair leaves them
+# free so that shift paths are repaired too. Setup repair keeps the buffers of the electrical
+# repair, whose removal left the scan inputs of slices 2 and 3 on single 400 um wires.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15
 detailed_placement

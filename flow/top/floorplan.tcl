@@ -1,5 +1,9 @@
 source [file dirname [info script]]/load.tcl
 read_db $build/results/asap7/slc_quad/base/1_synth.odb
+
+# Synthesis maps to LVT and RVT alone. The SLVT cells join here, so that timing repair can swap
+# them in on the paths that need them and the share stays far below its limit.
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_constraints
 source [file dirname [info script]]/geometry.tcl
 

@@ -5,7 +5,7 @@ source $platform/liberty_suppressions.tcl
 # Up to placement the slow corner alone, with the placed slice's view. Later stages read both
 # corners and the routed slice's views (corners.tcl).
 if {![info exists ::top_corners]} {
-  foreach vt {L R} {
+  foreach vt {L R SL} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*]
     }
