@@ -30,8 +30,10 @@ set ::clock_tree_built 1
 read_sdc $views/slc_slice_views_$corner.sdc
 source $platform/setRC.tcl
 if {$view_source eq "final"} {
+  # The extracted values reach the timer only through the SPEF.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/slc_slice_$corner.spef
+  read_spef $views/slc_slice_$corner.spef
 } else {
   estimate_parasitics -placement
 }
