@@ -24,6 +24,8 @@ parser.add_argument("--ideal-clocks", action="store_true",
 parser.add_argument("--modes", default="func,shift")
 parser.add_argument("--corners", default="slow,fast")
 parser.add_argument("--sdc", default="constraints/slc_quad.sdc")
+parser.add_argument("--func-sdc", default="constraints/slc_quad_func.sdc",
+                    help="read after --sdc in the functional mode alone")
 parser.add_argument("--top", default="slc_quad")
 parser.add_argument("--slice", default="slc_slice")
 parser.add_argument("--out", default="build/checks/flat_sta")
@@ -47,7 +49,7 @@ def spef_for(level, run, overrides, corner):
     return str(found[0])
 
 
-for path in (arguments.slice_netlist, arguments.top_netlist, arguments.sdc):
+for path in (arguments.slice_netlist, arguments.top_netlist, arguments.sdc, arguments.func_sdc):
     if not Path(path).is_file():
         sys.exit(f"FAIL cannot read {path}")
 parasitics = {}
@@ -72,7 +74,9 @@ def session(mode, corner):
     summary = out / f"{name}.summary"
     summary.unlink(missing_ok=True)
     environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_SUMMARY=str(summary),
-                       FLAT_PATHS=str(out / name), FLAT_SDC=arguments.sdc, FLAT_TOP=arguments.top,
+                       FLAT_PATHS=str(out / name),
+                       FLAT_SDC=" ".join([arguments.sdc] + ([arguments.func_sdc] if mode == "func" else [])),
+                       FLAT_TOP=arguments.top,
                        FLAT_SLICE=arguments.slice, FLAT_SLICE_NETLIST=arguments.slice_netlist,
                        FLAT_TOP_NETLIST=arguments.top_netlist, FLAT_TOP_SPEF=parasitics[corner][0],
                        FLAT_SLICE_SPEF=parasitics[corner][1], FLAT_CLOCK_TREE="0" if arguments.ideal_clocks else "1")

@@ -71,8 +71,10 @@ if {$::env(FLAT_TOP_SPEF) ne "none"} {
 # constraints
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
-if {![file readable $::env(FLAT_SDC)]} { fail "cannot read $::env(FLAT_SDC)" }
-if {[catch {source $::env(FLAT_SDC)} message]} { fail "source $::env(FLAT_SDC): $message" }
+foreach sdc $::env(FLAT_SDC) {
+  if {![file readable $sdc]} { fail "cannot read $sdc" }
+  if {[catch {source $sdc} message]} { fail "source $sdc: $message" }
+}
 
 # The top's SDC derates only its own typical-only SRAMs. The slice's SRAMs are typical-only too,
 # so they get the 10% that the slice's own SDC gives them.

@@ -2,6 +2,9 @@ include = ["signoff/slc_quad.limits.toml", "signoff/slc_quad_bumps.toml"]
 design = "design.json"
 patience = 4
 
+# reg_clk is divided from clk by the chip's clock controller, rising edges aligned
+related_clocks = [["clk", "reg_clk"]]
+
 # the top's layout folder; a run on an earlier layout names its copy with -D layout=FOLDER
 [vars]
 layout = "build/top"
@@ -13,7 +16,7 @@ gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/slc_quad.sdc"]
+sdc = ["constraints/slc_quad.sdc", "constraints/slc_quad_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -25,7 +28,7 @@ model = ["model/sram/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "slc_slice"
-lef = "build/top/slice_views/slc_slice.lef"
+lef = "build/slice/views/slc_slice.lef"
 gds = "build/slice/final.gds"
 lib = { slow = "build/slice/views/slc_slice_slow.lib", typical = "build/slice/views/slc_slice_typical.lib", fast = "build/slice/views/slc_slice_fast.lib" }
 
@@ -91,6 +94,55 @@ name = "*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# resets, each through its own two-flop synchronizer; test_mode bypasses them in the test modes
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.sync_stage1"]
+modes = ["func"]
+reason = "the core reset asserts at any time and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset.u_sync.sync_stage1"]
+modes = ["func"]
+reason = "the register reset asserts at any time and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["jtag_trst_n"]
+to = ["u_tap_reset.u_sync.sync_stage1"]
+modes = ["func"]
+reason = "the TAP reset asserts at any time and is released through its own synchronizer"
+
+# TAP and BIST handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_toggle", "u_tap_reset.u_sync.q", "u_bist.bist_status"]
+reason = "the BIST start is a toggle, and the TAP reset a level, each through the start synchronizer into clk; BIST status is held between runs and sampled through the status synchronizer into jtag_tck"
+
+# The functional mode's constraints leave the scan inputs untimed, since scan_en holds every scan
+# flop on its functional input there (equiv proves it).
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in this mode, so no scan input is captured"
+
+# straps
+[[crossing]]
+scheme = "static"
+from = ["quad_id"]
+reason = "the quad number is a strap tied on the die, so it never changes while the clocks run"
+
+# Miss payload bits that a slice ties to a constant inside (its own constant outputs) have no arc
+# in the slice view, so they read as asynchronous.
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.miss_payload[3]", "u_slice*.miss_payload[4]", "u_slice*.miss_payload[16]", "u_slice*.miss_payload[17]", "u_slice*.miss_payload[18]", "u_slice*.miss_payload[19]", "u_slice*.miss_payload[20]", "u_slice*.miss_payload[21]", "u_slice*.miss_payload[22]", "u_slice*.miss_payload[23]", "u_slice*.miss_payload[24]", "u_slice*.miss_payload[25]", "u_slice*.miss_payload[26]", "u_slice*.miss_payload[27]", "u_slice*.miss_payload[28]", "u_slice*.miss_payload[29]", "u_slice*.miss_payload[30]", "u_slice*.miss_payload[31]", "u_slice*.miss_payload[77]", "u_slice*.miss_payload[78]", "u_slice*.miss_payload[79]"]
+reason = "constant inside each slice, so they never change"
 
 # the bump feed points, written by flow/top/bumps.py from the power grid
 [[rebuilt]]

@@ -1,10 +1,13 @@
 include = "signoff/slc_slice.limits.toml"
 design = "designs/slc_slice.json"
 
+[vars]
+layout = "build/slice"
+
 [files]
 synth = "build/slice/results/asap7/slice/base/1_2_yosys.v"
-odb = "build/slice/final.odb"
-gds = "build/slice/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
