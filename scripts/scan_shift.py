@@ -156,6 +156,19 @@ def local_model_names(paths):
     return names
 
 
+# The clock tree is made of zero-delay buffers here, so a flop one buffer deeper would sample
+# its neighbour's new value and a chain would lose a bit. Flip-flop outputs therefore change one
+# step (10 ps) after the clock edge. Hold is left to timing analysis.
+def delayed_outputs(head):
+    outputs = set(re.sub(r"\s", "", ",".join(re.findall(r"\boutput\s+([^;]*);", head))).split(","))
+
+    def delay(match):
+        if match.group(3) not in outputs:
+            return match.group(0)
+        return f"{match.group(1)}{match.group(2)} #0.01 ({match.group(3)},"
+    return re.sub(r"^(\s*)(buf|not)\s*\((\w+),", delay, head, flags=re.M)
+
+
 # Icarus ties the delayed_* nets of the kit models to their pins only through $setuphold, and
 # evaluating the timing-check gates as well doubles the run time. The timing
 # section is cut and each delayed net is assigned from its pin, which is what Icarus does itself.
@@ -163,6 +176,8 @@ def functional_model(text):
     head, mark, _ = text.partition("// Timing")
     if not mark:
         return text
+    if re.match(r"module\s+(DFF|SDF)", head):
+        head = delayed_outputs(head)
     ports = set(re.sub(r"\s", "", ",".join(re.findall(r"\binput\s+([^;]*);", head))).split(","))
     delayed = sorted(set(re.findall(r"\bdelayed_(\w+)\b", head)) & ports)
     assigns = "".join(f"\tassign delayed_{name} = {name};\n" for name in delayed)
