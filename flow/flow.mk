@@ -97,6 +97,12 @@ $(eval $(call slice_stamp,droute,$(slice_build)/5_1_groute.odb $(slice_settings)
 $(slice_build)/5_2_droute.odb: $(slice_stamps)/droute.hash
 	$(call slice_openroad,droute,$(slice_flow)/droute.tcl)
 
+# ECO on the extracted parasitics: clock leaves, slew, setup and hold, then an incremental route.
+# Not yet part of the chain to the final database: its detailed route stops with DRT-1231.
+$(eval $(call slice_stamp,eco,$(slice_build)/5_2_droute.odb $(slice_settings) $(slice_sdc) $(slice_flow)/eco.tcl $(slice_common)/open.tcl,$(slice_tools)))
+$(slice_build)/5_3_eco.odb: $(slice_stamps)/eco.hash
+	$(call slice_openroad,eco,$(slice_flow)/eco.tcl)
+
 # filler, final database, DEF and netlist
 $(eval $(call slice_stamp,final,$(slice_build)/5_2_droute.odb $(slice_settings) $(slice_flow)/final.tcl,$(slice_tools)))
 $(slice_build)/final.odb: $(slice_stamps)/final.hash
@@ -129,7 +135,7 @@ $(slice_build)/slice_place.png: $(slice_stamps)/image.hash
 	  || { tail -n 20 $(slice_logs)/image.log; exit 1; }
 
 .PHONY: slice-synth slice-scan slice-floorplan slice-macros slice-pins slice-taps slice-power slice-place slice-image slice-check \
-  slice-cts slice-groute slice-droute slice-final slice-gds slice-views
+  slice-cts slice-groute slice-droute slice-eco slice-final slice-gds slice-views
 slice-synth: $(slice_synthesized)
 slice-scan: $(slice_build)/2_1_scan.odb
 slice-floorplan: $(slice_build)/2_2_floorplan.odb
@@ -142,6 +148,7 @@ slice-image: $(slice_build)/slice_place.png
 slice-cts: $(slice_build)/4_cts.odb
 slice-groute: $(slice_build)/5_1_groute.odb
 slice-droute: $(slice_build)/5_2_droute.odb
+slice-eco: $(slice_build)/5_3_eco.odb
 slice-final: $(slice_build)/final.odb
 slice-gds: $(slice_build)/final.gds
 slice-views: $(slice_views)/slc_slice_slow.lib $(slice_views)/slc_slice_typical.lib $(slice_views)/slc_slice_fast.lib $(slice_views)/slc_slice.lef
