@@ -55,12 +55,17 @@ def read_table(path):
     if not unit:
         sys.exit(f"FAIL {path}: cannot tell the unit of column '{rows[0][column]}'")
     to_watts = {"m": 1e-3, "u": 1e-6, "": 1.0}[unit.group(1)]
+    cells = [index for index, name in enumerate(header) if name in ("cell", "master")]
     table = {}
     for number, row in enumerate(rows[1:], start=2):
         try:
             table[row[names[0]]] = float(row[column]) * to_watts
         except (IndexError, ValueError):
             sys.exit(f"FAIL {path} line {number}: cannot read '{chr(9).join(row)}'")
+
+        # sign-off adds each SRAM's power from the specification to the table's
+        if cells and row[cells[0]] in sram_mw:
+            table[row[names[0]]] += sram_mw[row[cells[0]]] * 1e-3
     print(f"{path}: {len(table)} instances, {sum(table.values()) * 1e3:.2f} mW, column '{rows[0][column]}'")
     return table
 
@@ -88,25 +93,27 @@ else:
     slice_total = None
     missing = []
     for instance in block.getInsts():
+        # the database escapes brackets in flat names, and the table does not
         name = instance.getName()
+        key = name.replace("\\", "")
         master = instance.getMaster().getName()
         if master == arguments.slice_master:
-            inside = sum(value for key, value in table.items() if key.startswith(name + "/"))
+            inside = sum(value for row_name, value in table.items() if row_name.startswith(name + "/"))
             if inside:
-                watts[name] = table.get(name, 0.0) + inside
+                watts[name] = table.get(key, 0.0) + inside
                 print(f"{name}: {watts[name] * 1e3:.2f} mW, its cells in the top's table")
             else:
                 if slice_total is None:
                     slice_total = sum(read_table(f"{arguments.slice_run}/power/instances.tsv").values())
                 watts[name] = slice_total
-                row = f"{table[name] * 1e3:.2f} mW" if name in table else "no row"
+                row = f"{table[key] * 1e3:.2f} mW" if key in table else "no row"
                 print(f"{name}: {slice_total * 1e3:.2f} mW from the slice run's table (top's table: {row})")
         elif master in sram_mw:
-            watts[name] = max(sram_mw[master] * 1e-3, table.get(name, 0.0))
-            print(f"{name}: {watts[name] * 1e3:.2f} mW (table {table.get(name, 0.0) * 1e3:.2f}, "
+            watts[name] = max(sram_mw[master] * 1e-3, table.get(key, 0.0))
+            print(f"{name}: {watts[name] * 1e3:.2f} mW (table {table.get(key, 0.0) * 1e3:.2f}, "
                   f"specification {sram_mw[master]:g})")
-        elif name in table:
-            watts[name] = table[name]
+        elif key in table:
+            watts[name] = table[key]
         elif not physical.match(master) and not instance.getMaster().isBlock():
             missing.append(name)
     if missing:
