@@ -246,6 +246,17 @@ pulse of ``reg_clk`` lasts two ``clk`` cycles, so events cross as toggles with
 an edge detector and data is held. ``jtag_tck`` crossings use two-flop
 synchronizers on held data.
 
+Inside the quad, ``clk`` feeds two structures from its port. The slices take a
+trunk of their own along the south strip: a BUFx12f at the port, then one below
+each slice clock pin that drives the next segment east and a BUFx4 for its
+slice. Delay buffers ahead of the three nearer slices bring all four slice pins
+to within 12 ps of the latest. The top's own registers and clock gates take a
+tree from the tree builder, and the counter SRAMs' clock pins hang on leaves of
+that tree. The top's tree is then delayed at its root until the mean arrival at
+its registers equals the arrival at the slices' flops, which is the slice pin's
+arrival plus the mean of the minimum and maximum insertion delay in the slice's
+timing view. ``reg_clk`` is delayed at its root to the same mean arrival.
+
 Each domain has its own active-low reset, and both its assertion and release
 pass through a two-flop synchronizer, so the whole domain enters and leaves
 reset on one edge of its clock. In test mode the synchronizers are bypassed.

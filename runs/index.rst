@@ -163,10 +163,30 @@ count of violations left.
      - 10,148 after the first iteration
      -
      - 30,384
+   * - top-7
+     - top
+     - routed, GDS, sign-off
+     - -185.5 (sign-off, SS)
+     - -3,129
+     - -93.7 (sign-off, FF)
+     - 0
+     - 0
+     -
+     - 26,275
+   * - top-8
+     - top
+     - routed, GDS, sign-off without DRC
+     - -207.4 (sign-off, SS)
+     - -4,463
+     - -93.4 (sign-off, FF)
+     - 0
+     - 0
+     - 3,199.8
+     - 26,347
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2) and `top_route.rst`_
-(top-3 to top-6).
+(top-3 to top-8).
 
 .. _slice_place.rst: slice_place.rst
 .. _top_place.rst: top_place.rst

@@ -10,19 +10,21 @@ with 26 SRAM macros in all.
 
 ![placed quad](runs/top_place.png)
 
-The design is **not signed off**. This is the first full pass, half done: both
-levels are placed with stitched scan chains and have clock trees. The slice is
-routed, has its GDS, its views for the top and one whole sign-off run (FAIL,
-with 21 checks passing); its misses stand in `signoff/pending` with their
-figures. The top is globally routed (run top-6); its detailed route, GDS and
-sign-off run are open.
+The design is **not signed off**. This is the first full pass: both levels
+are placed with stitched scan chains, have clock trees, are routed (the top
+without router violations, the slice with two left) and have their GDS, and
+each has had a whole sign-off run (both FAIL). Their misses stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 Slice figures come from the flow and RTL of commit `4bae38a` (`make
 slice-views slice-gds`, then `signoff run signoff/slc_slice.toml`, run
-slice-9); the bench figures from the RTL of commit `21c1410`, which the RTL has
-not changed since. Runs are recorded in [runs/](runs/index.rst). The SRAM timing
+slice-9). Top figures come from run top-8: the flow of commit `90ce09a` (the
+routed slice's corrected views, then the top's tree, routing and GDS) and a
+sign-off run of every check but DRC and the RTL-only ones; DRC, LVS and the
+RTL checks are from the whole run top-7 on the flow of commit `9a877b5`. The
+bench figures come from the RTL of commit `21c1410`, which the RTL has not
+changed since. Runs are recorded in [runs/](runs/index.rst). The SRAM timing
 views are typical-only, so every slack is an estimate.
 
 | Target | Limit | Measured | Source |
@@ -32,18 +34,21 @@ views are typical-only, so every slack is an estimate.
 | slice setup, SS / TT / FF, functional mode | at least 0 | -27.2 / +121.4 / +172.6 ps (13 endpoints miss at SS) | sign-off, run slice-9 |
 | slice hold, SS / TT / FF | at least 0 | -2.4 / +0.7 / -2.1 ps | sign-off, run slice-9 |
 | slice shift mode, SS setup | at least 0 | +222.8 ps | sign-off, run slice-9 |
-| slice static IR drop, VDD / VSS, at the virus power | 0.6% each (the slice's share) | 0.613% / 0.594% | sign-off, run slice-9 |
-| slice power under the virus | | 57.2 mW, 47.4 mW of it in the SRAMs | sign-off, run slice-9 |
-| slice DRC, LVS, equivalence, gate-level bench | clean | pass; 2 router markers (M4 spacing) | sign-off, run slice-9 |
-| slice cells | about 22,000 planned | 25,847 at synthesis; 29,919 placed (cells, no fill or taps) | sign-off, run slice-9 |
-| slice die, core, utilization | 56% at start | 104.22 x 205.20 um, 99.90 x 200.88 um, 58.2% | sign-off, run slice-9 |
-| SLVT share of slice cells | at most 32% | 12.33% of 29,919 cells (run slice-9) | `scripts/slvt_share.py` |
-| scan | every flop but the TAP and the first synchronizer stages | slice: 3,997 flops on 8 chains of 497 to 500, shift simulation passes on the routed netlist (run slice-9) | `scripts/scan_shift.py` |
-| no unknown control output after reset | none | none on RTL, nor with the routed slice netlist in the quad (run slice-9) | `scripts/reset_xcheck.sh` |
+| top setup, SS / TT / FF, functional mode | at least 0 | -207.4 / -92.0 / -28.3 ps (166 endpoints miss at SS, worst from `mem_ready`) | sign-off, run top-8 |
+| top hold, SS / TT / FF, functional mode | at least 0 | -11.3 / -64.3 / -93.4 ps (159 endpoints miss at FF, `reg_clk` to `clk`) | sign-off, run top-8 |
+| flat timing across the hierarchy, functional mode | at least 0 | setup -142.7 ps at SS, hold -93.4 ps at FF | `scripts/flat_sta.py`, run top-8 |
+| static IR drop at the virus power, VDD / VSS | slice 0.6%, top 1.8% | slice 0.613% / 0.594% (slice-9); top 2.391% / 2.548% (top-8) | sign-off |
+| IR drop at the swapped bump phase, 1.25 times the virus power | 2.25% | VDD 2.91%, VSS 3.06% (nominal phase 2.93% and 3.07%) | `scripts/ir_phases.py`, run top-8 |
+| power under the virus | | slice 57.2 mW (slice-9); quad 244.1 mW (top-8, each slice copy at its own run's power) | sign-off |
+| DRC, LVS, equivalence, gate-level bench | clean | slice: pass, 2 router markers (M4 spacing). Top: equivalence and gate-level bench pass; LVS finds 4 shorts through the slices' constant payload outputs; DRC passes on 231 of 1,152 windows, with the marker classes that stock blocks break not judged (top-7) | sign-off, slice-9, top-7 and top-8 |
+| cells | slice about 22,000, top 24,000 planned | slice 25,847 at synthesis, 29,919 placed; top 23,184 at synthesis, 26,347 of its own placed (cells, no fill or taps) | sign-off |
+| die and core | | slice 104.22 x 205.20 um, core 99.90 x 200.88 um (58.2%); quad 476.28 x 238.14 um | sign-off |
+| SLVT share of cells | at most 32% | slice 12.33%, top's own cells 1.96%, quad 10.46% (top-8) | `scripts/slvt_share.py` |
+| scan | every flop but the TAP and the first synchronizer stages | slice 3,997 flops on 8 chains; quad 18,405 on 40 chains (262 to 500 flops); shift simulation passes on the routed netlists of slice-9 and top-8 | `scripts/scan_shift.py` |
+| no unknown control output after reset | none | none on RTL, nor with the routed netlists (slice-9, top-7) | `scripts/reset_xcheck.sh` |
 | coverage of lines and branches, top / slice | at least 90% | 99.86% and 99.31% / 99.78% and 99.29% | `signoff run --only coverage` |
 | mutants caught, top / slice | 26 of 30 and 14 of 20 | 27 and 20 / 28 and 19 | `signoff run --only mutants` |
-| memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on the routed slice netlist | bench run `bist`, sign-off gatesim |
-| top setup and hold, IR drop, DRC | met | not yet judged: the top is in routing | |
+| memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on both routed netlists | bench run `bist`, sign-off gatesim |
 
 ## Closed and open
 
@@ -52,33 +57,43 @@ reason from a report, a review or a failing test.
 
 Closed: the specification, the reference model, the protocol models, the RTL,
 the testbench (coverage in CI at both levels), the constraints of both modes,
-scan stitching by location with the chain check in CI, the slice's flow to
-GDS with its views for the top (LEF, Liberty at SS, TT and FF each written in
-a session of its own, netlist, SPEF), and the project's own scripts: scan
-shift simulation (`scripts/scan_shift.py`), four-state reset check
+scan stitching by location with the chain check in CI, the flow of both levels
+to GDS with the slice's views for the top (LEF, Liberty at SS, TT and FF each
+written in a session of its own, netlist, SPEF), and the project's own scripts:
+scan shift simulation (`scripts/scan_shift.py`), four-state reset check
 (`scripts/reset_xcheck.sh`), flat timing (`scripts/flat_sta.py`), SLVT share
 (`scripts/slvt_share.py`), IR drop at the swapped bump phase
 (`scripts/ir_phases.py`) and IR maps (`scripts/ir_map.py`). Each was seen to
-fail on a bad input.
+fail on a bad input. IR maps of both levels from their first sign-off runs are
+in `runs/ir/`.
 
-Open:
+Open (each miss with its figure in `signoff/pending`):
 
-- Slice sign-off misses (`signoff/pending`): setup -27.2 ps at SS on 13
-  endpoints, hold -2.4 ps on three, clock slew 81 ps on five clock pins
-  (60 ps allowed), signal slew on up to ten pins, two M4 spacing markers at
-  tag SRAM pins, and VDD drop 0.613% against 0.6%. These are for an ECO on the
-  routed database.
-- The top: detailed routing, GDS and the whole sign-off run (run top-6 ended
-  at global routing), and the own scripts that need them (flat timing, top
-  scan shift, SLVT share of the quad, IR at the swapped phase, top IR maps).
-  Run top-6 read slice views written from the slice's global-routed database;
-  `make` builds the top from the routed slice's views.
-- An ECO stage on the routed slice for its last misses, and the recorded
-  figures in `runs/signoff.csv` that the record check compares against.
-- The top's core clock tree has up to 190 ps of skew among its own registers
-  at SS, and the slices' clock pins take 360 ps from the port through their
-  trunk, which sets the quad's insertion near 680 ps (runs top-5 and top-6).
-  Hold repair against it takes thousands of buffers.
+- Top timing: the `mem_ready` paths into the miss arbiter and its clock gates
+  miss setup at SS, hold misses on the `reg_clk` to `clk` paths at FF and TT
+  (the two trees were aligned at SS alone), and the shift mode's
+  `jtag_trst_n` path through the reset bypass into the BIST start
+  synchronizer has no bound of its own. Port registers of the arbiter sit
+  80 to 90 ps from the mean clock arrival (50 ps allowed), and 78 TAP clock
+  pins have up to 195 ps of slew.
+- Top LVS: the slice drives several constant payload outputs from one tie
+  net, so the top's nets on those pins are joined inside the slice. Each
+  constant output needs a tie cell of its own in the slice's next layout.
+- Top IR drop at the slice pins is over the top's 1.8% share.
+- Slice misses from run slice-9: setup -27.2 ps at SS on 13 endpoints, hold
+  -2.4 ps, clock slew 81 ps on five clock pins, signal slew on up to ten
+  pins, two M4 spacing markers between the stacked tag SRAMs (their pins stand
+  48 nm from the other SRAM's obstruction, so a gap of one M4 track is needed
+  in the macro placement), and VDD drop 0.613% against 0.6%.
+- ECO stages: `flow/slice/eco.tcl` repairs the slice's timing on extracted
+  parasitics, but its incremental detailed route stops with DRT-1231 on an
+  untouched scan-enable net, so the final databases still come from detailed
+  routing. The top has no ECO stage yet.
+- `runs/signoff.csv` is not yet recorded (record check), and the slice's whole
+  run must pass before the quad's `levels` check can.
+- Run top-8's sign-off left out DRC, which takes over an hour at the top; run
+  top-7, on a layout from the same scripts but the uncorrected slice views,
+  has the whole run.
 
 Known weaknesses:
 
@@ -98,6 +113,14 @@ Known weaknesses:
   port's shadow-update condition.
 - A checkerboard bump array gives a copy of the quad two phases, not four: the
   quad's origin must lie on the chip's bump grid (integration notes).
+- The scan shift simulation uses zero-delay cell models with a 10 ps
+  clock-to-output step on flip-flops, so it checks chain order and length,
+  not hold.
+- The flat timing script treats the functional mode's resets and strap,
+  which sign-off bounds by maximum delays, as inputs without an input delay,
+  and fails on them.
+- The slice trunk's delay buffers are sized for the latest slice; about 30 ps
+  of the quad's insertion delay could be saved with a faster trunk.
 
 ## Using it
 
@@ -113,6 +136,7 @@ model`), Python 3.11 with pytest and NumPy.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make slice-place`, `make top-place` | the flow of one level up to placement |
 | `make slice-gds slice-views`, `make top-gds` | the flow of one level to GDS; the slice also writes its views for the top |
+| `make slice-eco` | the slice ECO stage on the routed database (not yet in the chain to GDS) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels (slice first), then `make own-checks` |
 | `make own-checks` | the project's own scripts on the final netlists and sign-off outputs |
 
