@@ -411,8 +411,8 @@ module slc_quad (
   );
 
   // memory port
-  wire memory_accept;
-  wire [3:0] memory_class;
+  wire memory_accepted;
+  wire [3:0] memory_accepted_class;
 
   slc_quad_arbiter u_arbiter (
     .clk(clk),
@@ -424,16 +424,16 @@ module slc_quad (
     .mem_valid(mem_valid),
     .mem_payload(mem_payload),
     .mem_ready(mem_ready),
-    .memory_accept(memory_accept),
-    .memory_class(memory_class)
+    .accepted(memory_accepted),
+    .accepted_class(memory_accepted_class)
   );
 
   slc_quad_bandwidth u_bandwidth (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .memory_accept(memory_accept),
-    .memory_class(memory_class),
+    .counted(memory_accepted),
+    .counted_class(memory_accepted_class),
     .throttle_rate(throttle_rate),
     .throttle_burst(throttle_burst),
     .byte_count_clear(byte_count_clear),

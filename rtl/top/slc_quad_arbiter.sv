@@ -11,8 +11,8 @@ module slc_quad_arbiter (
   output [79:0] mem_payload,
   input mem_ready,
 
-  output memory_accept,
-  output [3:0] memory_class
+  output logic accepted,
+  output logic [3:0] accepted_class
 );
 
   logic [3:0] grant;
@@ -29,7 +29,6 @@ module slc_quad_arbiter (
   // while the slice keeps its request, which is not offered again until then
   wire [3:0] transfer = grant & miss_valid;
   wire push = |transfer;
-  wire pop = mem_valid & mem_ready;
   wire [3:0] offered = miss_valid & ~transfer & (~copied | acknowledge);
 
   logic [79:0] incoming;
@@ -42,23 +41,27 @@ module slc_quad_arbiter (
     end
   end
 
-  // occupancy after this cycle
-  logic [1:0] count_next;
+  // mem_ready comes from the east edge late in the cycle, so every next state is formed
+  // for both of its values and selected by it last. the idle set is for mem_ready low
+  wire pop_ready = mem_valid;
+  wire pop = pop_ready & mem_ready;
+
+  logic [1:0] count_idle;
+  logic [1:0] count_ready;
   always_comb begin
-    count_next = count;
-    if (push && !pop) begin
-      count_next = count + 2'd1;
-    end else if (pop && !push) begin
-      count_next = count - 2'd1;
+    count_idle = push ? count + 2'd1 : count;
+    count_ready = count;
+    if (push && !pop_ready) begin
+      count_ready = count + 2'd1;
+    end else if (pop_ready && !push) begin
+      count_ready = count - 2'd1;
     end
   end
 
   // round robin from the slice after the last grant
-  logic [3:0] grant_next;
   logic [1:0] grant_slice;
   logic [1:0] candidate;
   always_comb begin
-    grant_next = '0;
     grant_slice = last_slice;
     for (int step = 3; step >= 0; step--) begin
       candidate = last_slice + 2'd1 + 2'(step);
@@ -66,10 +69,14 @@ module slc_quad_arbiter (
         grant_slice = candidate;
       end
     end
-    if (count_next != 2'd2 && |offered) begin
-      grant_next[grant_slice] = 1'b1;
-    end
   end
+
+  wire [3:0] grant_slice_mask = 4'(1 << grant_slice);
+  wire grant_idle = count_idle != 2'd2 && |offered;
+  wire grant_ready = count_ready != 2'd2 && |offered;
+  wire granting = mem_ready ? grant_ready : grant_idle;
+  wire [1:0] count_next = mem_ready ? count_ready : count_idle;
+  wire head_valid_next = mem_ready ? count_ready != 2'd0 : count_idle != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,54 +86,64 @@ module slc_quad_arbiter (
       last_slice <= 2'd3;
       count <= '0;
       head_valid <= 1'b0;
+      accepted <= 1'b0;
+      accepted_class <= '0;
     end else begin
-      grant <= grant_next;
+      grant <= granting ? grant_slice_mask : 4'd0;
       copied <= (copied & ~acknowledge) | transfer;
       acknowledge <= pop ? 4'(1 << head[6:5]) : 4'd0;
-      if (|grant_next) begin
+      if (granting) begin
         last_slice <= grant_slice;
       end
       count <= count_next;
-      head_valid <= count_next != 2'd0;
+      head_valid <= head_valid_next;
+      accepted <= pop;
+      accepted_class <= head[75:72];
     end
   end
 
-  // two-entry queue, head drives the port
-  wire head_load = pop ? (count == 2'd2 || push) : (count == 2'd0 && push);
+  // two-entry queue, head drives the port. the clock gates open for either value of
+  // mem_ready, which then selects between the new value and the held one
+  wire head_load_idle = count == 2'd0 && push;
+  wire head_load_ready = pop_ready ? (count == 2'd2 || push) : head_load_idle;
+  wire head_load = mem_ready ? head_load_ready : head_load_idle;
   wire head_from_spare = count == 2'd2;
-  wire spare_load = push && (pop ? count == 2'd2 : count == 2'd1);
+  wire spare_load_idle = push && count == 2'd1;
+  wire spare_load_ready = push && (pop_ready ? count == 2'd2 : count == 2'd1);
+  wire spare_load = mem_ready ? spare_load_ready : spare_load_idle;
 
   wire head_clk;
   wire spare_clk;
 
   slc_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load),
+    .enable(head_load_idle | head_load_ready),
     .scan_en(scan_en),
     .gated_clk(head_clk)
   );
 
   slc_clock_gate u_spare_gate (
     .clk(clk),
-    .enable(spare_load),
+    .enable(spare_load_idle | spare_load_ready),
     .scan_en(scan_en),
     .gated_clk(spare_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head <= head_from_spare ? spare : incoming;
+    if (head_load) begin
+      head <= head_from_spare ? spare : incoming;
+    end
   end
 
   always_ff @(posedge spare_clk) begin
-    spare <= incoming;
+    if (spare_load) begin
+      spare <= incoming;
+    end
   end
 
   // valid falls with the reset, ahead of the first reset edge
   assign mem_valid = head_valid & rst_n;
   assign mem_payload = head;
   assign miss_ready = acknowledge;
-
-  assign memory_accept = pop;
-  assign memory_class = head[75:72];
 
 endmodule

@@ -3,8 +3,8 @@ module slc_quad_bandwidth (
   input rst_n,
   input scan_en,
 
-  input memory_accept,
-  input [3:0] memory_class,
+  input counted,
+  input [3:0] counted_class,
 
   input [15:0][11:0] throttle_rate,
   input [15:0][15:0] throttle_burst,
@@ -38,23 +38,17 @@ module slc_quad_bandwidth (
     end
   endfunction
 
-  // accepts come from a register because mem_ready arrives late in the cycle.
-  // the bucket runs one cycle behind the port with the refill delayed to match,
-  // and the level is loaded with it, in the cycle after the accepting edge
-  logic counted;
-  logic [3:0] counted_class;
+  // accepts come from the arbiter's register, since mem_ready arrives late in the
+  // cycle. the bucket runs one cycle behind the port with the refill delayed to
+  // match, and the level is loaded with it, in the cycle after the accepting edge
   logic [7:0] refill_count;
   logic refill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counted <= 1'b0;
-      counted_class <= '0;
       refill_count <= '0;
       refill <= 1'b0;
     end else begin
-      counted <= memory_accept;
-      counted_class <= memory_class;
       refill_count <= refill_count + 8'd1;
       refill <= refill_count == 8'hFF;
     end
