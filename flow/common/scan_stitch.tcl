@@ -111,6 +111,50 @@ proc remove_idle_ties {} {
   return $removed
 }
 
+# Each output port that a tie cell holds gets a tie cell of its own. With one tie net behind several
+# ports, the ports are one net inside the block and separate nets at the level above, which
+# layout-versus-schematic reports as shorts. The port that names the net keeps the first cell.
+proc split_port_ties {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set output [[$iterm getMTerm] getName]
+      set bterms [$net getBTerms]
+      set keep ""
+      foreach bterm $bterms {
+        if {[$bterm getName] eq [$net getName]} {
+          set keep $bterm
+        }
+      }
+      if {$keep eq "" && [llength [$net getITerms]] == 1} {
+        set keep [lindex $bterms 0]
+      }
+      foreach bterm $bterms {
+        if {$bterm eq $keep} {
+          continue
+        }
+        set name [string map {[ _ ] _} [$bterm getName]]tie
+        set tie [odb::dbInst_create $block $master $name]
+        set tie_net [odb::dbNet_create $block ${name}_net]
+        $bterm disconnect
+        $bterm connect $tie_net
+        [$tie findITerm $output] connect $tie_net
+        incr added
+      }
+    }
+  }
+  return $added
+}
+
 proc json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }

@@ -49,6 +49,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set macro_leaves [dict create]
 foreach entry $sram_clock_iterms {
   lassign $entry iterm original
   set box [$iterm getBBox]
@@ -67,9 +68,40 @@ foreach entry $sram_clock_iterms {
   if {$nearest eq ""} {
     error "no register-tree leaf of $original for [[$iterm getInst] getName]"
   }
-  $iterm connect $nearest
-  puts [format "%s/%s (%s) on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    $original [$nearest getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  # The SRAM pins of a leaf hang on a second buffer beside the leaf buffer, driven from the same
+  # net, so that their 25 fF don't slow the leaf's register clock pins past the slew limit.
+  set leaf_name [$nearest getName]
+  if {![dict exists $macro_leaves $leaf_name]} {
+    foreach leaf_iterm [$nearest getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set driver [$leaf_iterm getInst]
+      }
+    }
+    set sibling [odb::dbInst_create $block [$driver getMaster] [$driver getName]_macro]
+    set sibling_net [odb::dbNet_create $block ${leaf_name}_macro]
+    $sibling_net setSigType CLOCK
+    [$sibling findITerm A] connect [[$driver findITerm A] getNet]
+    [$sibling findITerm Y] connect $sibling_net
+    dict set macro_leaves $leaf_name [list $sibling $sibling_net {}]
+  }
+  lassign [dict get $macro_leaves $leaf_name] sibling sibling_net points
+  $iterm connect $sibling_net
+  dict set macro_leaves $leaf_name [list $sibling $sibling_net [lappend points $x $y]]
+  puts [format "%s/%s (%s) on %s beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    $original [$sibling_net getName] $leaf_name [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+# each second buffer stands at the mean of its SRAM pins; legalization moves it into a row
+dict for {leaf_name entry} $macro_leaves {
+  lassign $entry sibling sibling_net points
+  set sum_x 0
+  set sum_y 0
+  foreach {x y} $points {
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [expr {[llength $points] / 2}]
+  $sibling setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $sibling setPlacementStatus PLACED
 }
 
 read_built_constraints
@@ -78,14 +110,15 @@ report_clock_skew -digits 1 > $reports/cts_skew.rpt
 report_clock_latency -digits 1 > $reports/cts_latency.rpt
 
 # repair against the built tree, slow corner for setup and fast for hold
-repair_design
+# The slow corner's 320 ps limit was broken by up to 29 ps after routing without a margin.
+repair_design -slew_margin 10
 
 # Setup repair holds scan_en and test_mode at their functional values, and hold repair leaves them
 # free so that shift paths are repaired too.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose

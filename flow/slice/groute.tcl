@@ -17,14 +17,15 @@ report_worst_slack -min -digits 1
 
 # repair with global-route parasitics, then route the changed nets again
 global_route -start_incremental
-repair_design
+# The slow corner's 320 ps limit was broken by up to 29 ps after routing without a margin.
+repair_design -slew_margin 10
 
 # Setup repair holds scan_en and test_mode at their functional values, and hold repair leaves them
 # free so that shift paths are repaired too.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
 global_connect

@@ -40,14 +40,15 @@ lassign [size_of $shadow_master] shadow_width shadow_height
 set west $core_left
 set east [expr {$core_right - $tag_width}]
 set upper [expr {$core_top - $tag_height}]
-set lower [expr {$core_top - 2 * $tag_height}]
+# M4 track pitch for macros away from the core edge
+set track 0.048
+# The lower SRAMs stand at least one M4 track below the upper ones: abutted, the router left two
+# M4 spacing markers between the pins of the two stacks.
+set lower [expr {$upper - ceil(($tag_height + $track) / $track) * $track}]
 place_macro -macro_name [lindex $tags 0] -location [list $west $upper] -orientation MY
 place_macro -macro_name [lindex $tags 1] -location [list $west $lower] -orientation MY
 place_macro -macro_name [lindex $tags 2] -location [list $east $upper] -orientation R0
 place_macro -macro_name [lindex $tags 3] -location [list $east $lower] -orientation R0
-
-# M4 track pitch for macros away from the core edge
-set track 0.048
 
 # The shadow SRAM and the PLRU register file share one pin edge facing west, into the south part
 # of the central column, with rows kept under them for the port logic.

@@ -12,12 +12,13 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # synthesis buffers out, port buffers in
 remove_buffers
 buffer_ports
+source $project/flow/common/scan_stitch.tcl
+puts "port tie cells added: [split_port_ties]"
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains by location
-source $project/flow/common/scan_stitch.tcl
 write_chains $build/scan_chains.json slc_slice [stitch clk 0 $scan_chains]
 puts "tie cells removed: [remove_idle_ties]"
 puts "scan port buffers: [buffer_scan_ports BUFx4_ASAP7_75t_R]"

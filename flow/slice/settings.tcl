@@ -66,8 +66,11 @@ set place_density 0.60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pins {clk wclk rclk}
-set hold_margin 15
-set setup_margin 10
+# Routed slack came out 27 ps short of the placement estimate on setup and 2 ps on hold, and flat
+# timing reads hold inside a partition some 5 ps worse than the partition alone. A hold margin of
+# 22 ps took 5,737 buffers, mostly on scan paths, and reached the repair's buffer limit.
+set hold_margin 18
+set setup_margin 30
 
 # routing
 set route_threads 8

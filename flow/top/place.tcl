@@ -10,6 +10,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # synthesis buffers out, port buffers in
 remove_buffers
 buffer_ports
+source [file dirname [info script]]/../common/scan_stitch.tcl
+puts "port tie cells added: [split_port_ties]"
 
 # The slices leave only M7 above them, which the placer's congestion
 # estimate counts as overflow although global routing finds none, so
@@ -17,7 +19,6 @@ buffer_ports
 global_placement -timing_driven -density 0.6
 
 # scan chains by location
-source [file dirname [info script]]/../common/scan_stitch.tcl
 set chains [concat [stitch clk 32 6] [stitch reg_clk 38 2]]
 write_chains $build/scan_chains_top.json slc_quad $chains
 puts "tie cells removed: [remove_idle_ties]"
