@@ -4,7 +4,7 @@ source $project/flow/common/open.tcl
 open_corners $build/5_2_droute.odb
 set block [ord::get_db_block]
 set reports $build/reports
-set_thread_count 4
+set_thread_count $route_threads
 
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -157,6 +157,47 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend moved $inst
+  }
+}
+# The nets of cells that a new or moved cell now abuts are routed again too, since their pins'
+# access points can be lost (DRT-1231).
+set reach [ord::microns_to_dbu 0.3]
+set bucket [ord::microns_to_dbu 5]
+set cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend cells [list [$box yMin] [expr {[$box xMin] / $bucket}]] $inst
+  }
+}
+foreach inst $moved {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bucket}]
+  foreach index [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+    set key [list [$box yMin] $index]
+    if {![dict exists $cells $key]} {
+      continue
+    }
+    foreach neighbour [dict get $cells $key] {
+      set other [$neighbour getBBox]
+      if {$neighbour eq $inst || [$other xMin] > [$box xMax] + $reach || [$other xMax] < [$box xMin] - $reach} {
+        continue
+      }
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] 1
+        }
+      }
+    }
+  }
+}
 set markers [open $reports/droute_drc.rpt]
 foreach {-> name} [regexp -all -inline {net:(\S+)} [read $markers]] {
   if {[$block findNet $name] eq "NULL"} {
@@ -179,15 +220,38 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 # The router assigns tracks along the guides of every net, wired or not, and a wired net with
 # guides ends up with a second route over its first. Only the nets to be routed again keep theirs.
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } elseif {[dict exists $changed [$net getName]] && [llength [$net getGuides]] == 0} {
-    error "[$net getName] lost its wires but has no guides"
+proc clear_wired_guides {changed} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } elseif {[dict exists $changed [$net getName]] && [llength [$net getGuides]] == 0} {
+      error "[$net getName] lost its wires but has no guides"
+    }
   }
 }
+clear_wired_guides $changed
 
-detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -save_guide_updates -verbose 1
+# A pin that loses its access points stops the router (DRT-1231); its net is routed again from
+# scratch in a further attempt, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log \
+                 -save_guide_updates -verbose 1} message]} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error "eco detailed route: $message"
+  }
+  set pin [string map {\\ {}} $pin]
+  set split [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+  set net [$iterm getNet]
+  puts "attempt $attempt: $pin has no access point, [$net getName] is routed again"
+  global_route -start_incremental
+  odb::dbWire_destroy [$net getWire]
+  global_route -end_incremental
+  dict set changed [$net getName] 1
+  clear_wired_guides $changed
+}
 
 require_constrained
 write_db $build/5_3_eco.odb
