@@ -251,11 +251,16 @@ trunk of their own along the south strip: a BUFx12f at the port, then one below
 each slice clock pin that drives the next segment east and a BUFx4 for its
 slice. Delay buffers ahead of the three nearer slices bring all four slice pins
 to within 12 ps of the latest. The top's own registers and clock gates take a
-tree from the tree builder, and the counter SRAMs' clock pins hang on leaves of
-that tree. The top's tree is then delayed at its root until the mean arrival at
-its registers equals the arrival at the slices' flops, which is the slice pin's
-arrival plus the mean of the minimum and maximum insertion delay in the slice's
-timing view. ``reg_clk`` is delayed at its root to the same mean arrival.
+tree from the tree builder, with a repeater at least every 80 um, and the
+counter SRAMs' clock pins hang on leaves of that tree. The strips make the tree
+long and thin, and without the repeaters its wires were a fixed 120 to 140 ps of
+its insertion delay at every corner. The top's tree is then delayed at its root
+until the mean arrival at its registers equals the arrival at the slices'
+flops, which is the slice pin's arrival plus the mean of the minimum and
+maximum insertion delay in the slice's timing view. ``reg_clk`` is delayed at
+its root to the same mean arrival. A clock gate whose registers lie on port
+paths is delayed at its clock pin where those registers arrive more than 8 ps
+before the mean of the port registers.
 
 Each domain has its own active-low reset, and both its assertion and release
 pass through a two-flop synchronizer, so the whole domain enters and leaves
@@ -315,7 +320,12 @@ command port buffers. A west block of about 25 um holds the register file, TAP,
 bandwidth unit and the two counter SRAMs, beside the AXI4-Lite, throttle and TAP
 pins. The miss arbiter sits at the centre of the south strip, so no strip
 segment carries more than two slices' miss buses, and its output runs east to
-the memory pins.
+the memory pins. ``mem_ready`` therefore crosses about 240 um before it reaches
+the arbiter, late in its cycle. The arbiter forms every next state for both
+values of ``mem_ready`` and selects between them last, in a select module that
+synthesis keeps whole, and the queue's clock gates open for either value, so
+``mem_ready`` drives no clock gate enable. The register that counts accepted
+requests for the bandwidth unit stands in the arbiter.
 
 M7 runs vertically and M8 and M9 carry power only, so no top net can run east to
 west over a slice: horizontal top nets use M2, M4 and M6 in the strips.
@@ -340,8 +350,11 @@ sees the rails swapped, so there are two phases: the nominal one and the swapped
 one (VDD where the indices add to an odd number). The top grid therefore has a
 VDD and a VSS M9 strap side by side under every bump column, 2.5 um west of the
 column's centre so that the last column's pair stays inside the core, and M8
-straps at a pitch not tied to the bump rows. M7 straps run down to the slices'
-M6 supply pins and the top's M5 and M6 straps.
+straps at a pitch not tied to the bump rows. M8 carries most of the drop, since
+it takes each bump's current sideways to the slices' centre lines, so its 1.6 um
+straps stand at 5.4 um, the closest pitch that keeps the wide-metal spacing of
+1.0 um. M7 straps run down to the slices' M6 supply pins and the top's M5 and M6
+straps, in VDD and VSS pairs astride each slice's centre line.
 A slice has M1 and M2 rails and M5 and M6 straps.
 
 The limit is 3% per rail at 1.25 times the virus power. Static drop scales with

@@ -44,7 +44,6 @@ module slc_quad_arbiter (
   // mem_ready comes from the east edge late in the cycle, so every next state is formed
   // for both of its values and selected by it last. the idle set is for mem_ready low
   wire pop_ready = mem_valid;
-  wire pop = pop_ready & mem_ready;
 
   logic [1:0] count_idle;
   logic [1:0] count_ready;
@@ -74,30 +73,46 @@ module slc_quad_arbiter (
   wire [3:0] grant_slice_mask = 4'(1 << grant_slice);
   wire grant_idle = count_idle != 2'd2 && |offered;
   wire grant_ready = count_ready != 2'd2 && |offered;
-  wire granting = mem_ready ? grant_ready : grant_idle;
-  wire [1:0] count_next = mem_ready ? count_ready : count_idle;
-  wire head_valid_next = mem_ready ? count_ready != 2'd0 : count_idle != 2'd0;
+
+  // count, grant, last_slice, head_valid, acknowledge and accepted after this cycle
+  wire [13:0] state_idle = {
+    count_idle,
+    grant_idle ? grant_slice_mask : 4'd0,
+    grant_idle ? grant_slice : last_slice,
+    count_idle != 2'd0,
+    4'd0,
+    1'b0
+  };
+  wire [13:0] state_ready = {
+    count_ready,
+    grant_ready ? grant_slice_mask : 4'd0,
+    grant_ready ? grant_slice : last_slice,
+    count_ready != 2'd0,
+    pop_ready ? 4'(1 << head[6:5]) : 4'd0,
+    pop_ready
+  };
+  wire [13:0] state_next;
+
+  slc_quad_late_select #(.WIDTH(14)) u_state_select (
+    .select(mem_ready),
+    .low(state_idle),
+    .high(state_ready),
+    .value(state_next)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant <= '0;
-      copied <= '0;
-      acknowledge <= '0;
-      last_slice <= 2'd3;
       count <= '0;
+      grant <= '0;
+      last_slice <= 2'd3;
       head_valid <= 1'b0;
+      acknowledge <= '0;
       accepted <= 1'b0;
+      copied <= '0;
       accepted_class <= '0;
     end else begin
-      grant <= granting ? grant_slice_mask : 4'd0;
+      {count, grant, last_slice, head_valid, acknowledge, accepted} <= state_next;
       copied <= (copied & ~acknowledge) | transfer;
-      acknowledge <= pop ? 4'(1 << head[6:5]) : 4'd0;
-      if (granting) begin
-        last_slice <= grant_slice;
-      end
-      count <= count_next;
-      head_valid <= head_valid_next;
-      accepted <= pop;
       accepted_class <= head[75:72];
     end
   end
@@ -106,11 +121,25 @@ module slc_quad_arbiter (
   // mem_ready, which then selects between the new value and the held one
   wire head_load_idle = count == 2'd0 && push;
   wire head_load_ready = pop_ready ? (count == 2'd2 || push) : head_load_idle;
-  wire head_load = mem_ready ? head_load_ready : head_load_idle;
-  wire head_from_spare = count == 2'd2;
   wire spare_load_idle = push && count == 2'd1;
   wire spare_load_ready = push && (pop_ready ? count == 2'd2 : count == 2'd1);
-  wire spare_load = mem_ready ? spare_load_ready : spare_load_idle;
+  wire [79:0] head_new = count == 2'd2 ? spare : incoming;
+  wire [79:0] head_next;
+  wire [79:0] spare_next;
+
+  slc_quad_late_select #(.WIDTH(80)) u_head_select (
+    .select(mem_ready),
+    .low(head_load_idle ? head_new : head),
+    .high(head_load_ready ? head_new : head),
+    .value(head_next)
+  );
+
+  slc_quad_late_select #(.WIDTH(80)) u_spare_select (
+    .select(mem_ready),
+    .low(spare_load_idle ? incoming : spare),
+    .high(spare_load_ready ? incoming : spare),
+    .value(spare_next)
+  );
 
   wire head_clk;
   wire spare_clk;
@@ -130,15 +159,11 @@ module slc_quad_arbiter (
   );
 
   always_ff @(posedge head_clk) begin
-    if (head_load) begin
-      head <= head_from_spare ? spare : incoming;
-    end
+    head <= head_next;
   end
 
   always_ff @(posedge spare_clk) begin
-    if (spare_load) begin
-      spare <= incoming;
-    end
+    spare <= spare_next;
   end
 
   // valid falls with the reset, ahead of the first reset edge
