@@ -17,11 +17,22 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 over the slices and the strips
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 0.5
+# M7 over the slices and the strips, in VDD/VSS pairs astride each slice's centre line. The IR
+# analysis draws a slice's current at the middle of each of its M6 pin rows, so a pair there
+# shortens the path along those rows. The slices stand 26 pitches apart, so one offset serves all
+# four.
+set slice [lindex [macros_of slc_slice] 0]
+set slice_centre [ord::dbu_to_microns [expr {([[$slice getBBox] xMin] + [[$slice getBBox] xMax]) / 2}]]
+set m7_width 0.544
+set m7_spacing 0.156
+set m7_pitch 4.32
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [expr {fmod($slice_centre - ($m7_width + $m7_spacing) / 2 - $core_x, $m7_pitch)}] -starts_with POWER
 
-# M8 at its own pitch, since the phase of the bump rows differs between copies of the quad
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M8 at its own pitch, since the phase of the bump rows differs between copies of the quad. M8
+# carries each bump's current across to the next column of its rail, so it is drawn at the
+# densest pitch that keeps the 1.0 um spacing the deck wants between wide M8 shapes.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 
 # M9 pairs, VDD west and VSS east, under each bump column. The pairs stand 2.5 um west of the
 # column centres, because the last column is 1.3 um from the east edge and its VSS strap would
