@@ -4,6 +4,7 @@ top_common := $(top_project)/flow/common
 top_build ?= $(top_project)/build/top
 top_slice_build := $(top_project)/build/slice
 top_placed_views := $(top_build)/slice_views
+top_route_views := $(top_slice_build)/views_groute
 top_final_views := $(top_slice_build)/views
 top_sdc := $(top_project)/constraints/slc_quad.sdc
 top_stamps = $(top_build)/stamps
@@ -15,7 +16,8 @@ top_tools := $(shell yosys -V 2>/dev/null | head -n 1) $(shell openroad -version
 
 # Stages up to placement read the slice's views from its placed database, so that the top can be
 # placed while the slice is routed. The stages from the clock tree on read the routed slice's views.
-top_env = TOP_BUILD=$(top_build) SLICE_VIEWS=$(top_placed_views) FINAL_VIEWS=$(top_final_views) TOP_SDC=$(top_sdc)
+top_env = TOP_BUILD=$(top_build) SLICE_VIEWS=$(top_placed_views) ROUTE_VIEWS=$(top_route_views) FINAL_VIEWS=$(top_final_views) \
+  TOP_SDC=$(top_sdc)
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes.
 # $(1) stamp name, $(2) input files
@@ -77,12 +79,19 @@ $(eval $(call top_stage,scan,$(top_build)/2_5_pdn.odb,$(top_build)/2_6_scan.odb,
 # global placement, scan stitching, repair and legalization
 $(eval $(call top_stage,place,$(top_build)/2_6_scan.odb,$(top_build)/3_place.odb,$(top_sdc) $(top_common)/scan_stitch.tcl))
 
-# clock trees on the routed slice's views, then global and detailed routing
+# clock trees and global routing on the views of the slice's global-routed database, detailed
+# routing, then the ECO on the routed slice's views
+top_route_lib = $(top_route_views)/slc_slice_slow.lib $(top_route_views)/slc_slice_fast.lib
 top_final_lib = $(top_final_views)/slc_slice_slow.lib $(top_final_views)/slc_slice_fast.lib
-$(eval $(call top_stage,cts,$(top_build)/3_place.odb,$(top_build)/4_cts.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_final_lib)))
-$(eval $(call top_stage,groute,$(top_build)/4_cts.odb,$(top_build)/5_1_groute.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_final_lib)))
+$(eval $(call top_stage,cts,$(top_build)/3_place.odb,$(top_build)/4_cts.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_route_lib)))
+$(eval $(call top_stage,groute,$(top_build)/4_cts.odb,$(top_build)/5_1_groute.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_route_lib)))
 $(eval $(call top_stage,droute,$(top_build)/5_1_groute.odb,$(top_build)/5_2_droute.odb,))
 $(eval $(call top_stage,final,$(top_build)/5_2_droute.odb,$(top_build)/final.odb,))
+
+# ECO on the extracted parasitics and the routed slice's views: clock slew, electrical, setup and
+# hold, then an incremental route. Not yet part of the chain to the final database: its detailed
+# route stopped with DRT-1231 in its third iteration.
+$(eval $(call top_stage,eco,$(top_build)/5_2_droute.odb,$(top_build)/5_3_eco.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_final_lib)))
 
 # scan chain records of the whole quad
 $(eval $(call top_stamp,chains,$(top_build)/scan_chains_top.json $(top_slice_build)/scan_chains.json $(top_flow)/chains.py))
@@ -113,7 +122,7 @@ $(top_build)/bumps.toml: $(top_stamps)/bumps.hash
 	openroad -python -exit $(top_flow)/bumps.py $(top_build)/2_5_pdn.odb $@
 
 .PHONY: top-views top-synth top-floorplan top-macros top-pins top-taps top-pdn top-scan top-place top-report \
-  top-image top-bumps top-cts top-groute top-droute top-final top-gds top-chains
+  top-image top-bumps top-cts top-groute top-droute top-eco top-final top-gds top-chains
 top-views: $(top_placed_views)/slc_slice.lef $(top_placed_views)/slc_slice_slow.lib
 top-synth: $(top_synthesized)
 top-floorplan: $(top_build)/2_1_floorplan.odb
@@ -126,6 +135,7 @@ top-place: $(top_build)/3_place.odb
 top-cts: $(top_build)/4_cts.odb
 top-groute: $(top_build)/5_1_groute.odb
 top-droute: $(top_build)/5_2_droute.odb
+top-eco: $(top_build)/5_3_eco.odb
 top-final: $(top_build)/final.odb
 top-gds: $(top_build)/final.gds
 top-chains: $(top_build)/scan_chains.json

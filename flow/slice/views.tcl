@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] settings.tcl]
 # One corner a session: with several loaded, the fast view would take the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 
-# Views come from the final database. Views from the global-routed one, with placement
-# parasitics, let the top start its tree while the slice is still in detailed routing.
+# Views come from the final database. Views from the global-routed one, with global-route
+# parasitics, let the top build its tree and route while the slice is still in detailed routing.
 set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
 set views [expr {$view_source eq "final" ? "$build/views" : "$build/views_$view_source"}]
 file mkdir $views
@@ -35,7 +35,11 @@ if {$view_source eq "final"} {
   write_spef $views/slc_slice_$corner.spef
   read_spef $views/slc_slice_$corner.spef
 } else {
-  estimate_parasitics -placement
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  set_wire_rc -clock -layer M5
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
 }
 
 write_timing_model -library_name slc_slice_$corner -cell_name slc_slice $views/slc_slice_$corner.lib

@@ -1,5 +1,8 @@
 # Both corners, for the clock tree, hold repair and routing. Sign-off times one corner at a time;
-# here the slow corner sets setup and the fast one hold.
+# here the slow corner sets setup and the fast one hold. The tree and global routing read the
+# slice's views from its global-routed database, so that the top can be routed while the slice
+# is in detailed routing. The ECO stage reads the views of the routed slice.
+set slice_views [expr {[info exists ::top_route_views] ? $::env(ROUTE_VIEWS) : $::env(FINAL_VIEWS)}]
 define_corners slow fast
 foreach {corner code} {slow SS fast FF} {
   foreach vt {L R SL} {
@@ -8,5 +11,5 @@ foreach {corner code} {slow SS fast FF} {
     }
   }
   read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-  read_liberty -corner $corner $::env(FINAL_VIEWS)/slc_slice_$corner.lib
+  read_liberty -corner $corner $slice_views/slc_slice_$corner.lib
 }

@@ -1,4 +1,5 @@
 set ::top_corners 1
+set ::top_route_views 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 read_db $build/3_place.odb
@@ -35,7 +36,13 @@ foreach inst [macros_of slc_slice] {
 # Levels are balanced across the clock gates, which otherwise drive their registers two or three
 # levels above the ungated ones.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -balance_levels
+
+# The strips make the tree long and thin. Its wires of 200 um and more were 117 to 138 ps of the
+# routed insertion delay at every corner, while the register clock's buffers scaled with the
+# corner, so the two trees met at SS and missed hold by 93 ps at FF. Repeaters every 80 um keep
+# the tree's delay in its cells.
+repair_clock_nets -max_wire_length 80
 
 # Each SRAM clock pin joins the nearest leaf net of the register tree that the tree builder made
 # from its own clock net, never a net behind a clock gate.
@@ -182,7 +189,7 @@ report_clock_latency -digits 1 > $reports/cts_latency_unbalanced.rpt
 
 # A slice's flops take the mean of the insertion delays that its slow view gives, and either the
 # trunk or the top's own tree is delayed until they land on the mean arrival of the top's registers.
-set view [open $::env(FINAL_VIEWS)/slc_slice_slow.lib]
+set view [open $::env(ROUTE_VIEWS)/slc_slice_slow.lib]
 set text [read $view]
 close $view
 foreach kind {min max} {
@@ -213,6 +220,77 @@ set core [mean_clock_arrival clk slow]
 # mean arrival at the registers to the core clock's.
 lassign [port_location reg_clk] port_x port_y
 delay_loads [input_loads [[$block findBTerm reg_clk] getNet]] reg_clk_delay $port_x $port_y {mean_clock_arrival reg_clk slow} $core
+
+# The tree builder balances gated branches coarsely, and registers behind a clock gate came out
+# 60 to 90 ps ahead of the free ones. Where such registers sit on a port path, which the port skew
+# limit holds within 50 ps of the mean, their gate's clock pin is delayed up to that mean.
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  if {[lindex $nets 0] eq "NULL"} {
+    return {}
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+        lappend registers $inst
+      } elseif {[[$inst getMaster] findMTerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {registers} {
+  set total 0.0
+  foreach inst $registers {
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {rst_n$|^scan_|^test_mode$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs [lmap port [all_outputs] {expr {[string match scan_out* [get_full_name $port]] ? [continue] : $port}}]
+set port_pins {}
+foreach end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [$end pin]
+}
+foreach end [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 4] {
+  lappend port_pins [lindex [[$end path] pins] 0]
+}
+set port_registers {}
+foreach pin $port_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    dict set port_registers [$inst getName] $inst
+  }
+}
+set port_mean [mean_arrival [dict values $port_registers]]
+puts [format "%d port registers, mean clock arrival %.1f ps" [dict size $port_registers] $port_mean]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [gated_registers $gate]
+  set on_ports [lmap inst $gated {expr {[dict exists $port_registers [$inst getName]] ? $inst : [continue]}}]
+  if {![llength $on_ports]} {
+    continue
+  }
+  lassign [$gate getLocation] x y
+  delay_loads [list [$gate findITerm CLK]] [string map {/ _} [$gate getName]]_clock_delay $x $y \
+    [list mean_arrival $on_ports] [expr {$port_mean - 8}]
+}
 
 detailed_placement
 report_clock_skew -digits 1 > $reports/cts_skew.rpt
