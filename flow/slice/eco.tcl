@@ -234,11 +234,14 @@ clear_wired_guides $changed
 # A pin that loses its access points stops the router (DRT-1231); its net is routed again from
 # scratch in a further attempt, at most three times.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log \
-                 -save_guide_updates -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log \
+                       -save_guide_updates -verbose 1} message]
+  set routed [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $routed -> pin]} {
     error "eco detailed route: $message"
   }
   set pin [string map {\\ {}} $pin]
