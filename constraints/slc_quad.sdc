@@ -110,6 +110,10 @@ if {$shift} {
   set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
   set_input_delay {*}$test -max 5000 [get_ports jtag_trst_n]
   set_input_delay {*}$test -min 0 [get_ports jtag_trst_n]
+  # The tester holds jtag_trst_n between patterns, and the test-mode reset bypass takes it straight
+  # to core clock registers, so that path is bounded by one shift cycle rather than by the BIST start
+  # crossing below.
+  set_max_delay 10000 -from [get_ports jtag_trst_n] -to [get_clocks clk]
 } else {
   # rst_n asserts at any time and reaches the core logic only through its two-flop synchronizer, so the
   # path is bounded to one core cycle and has no hold check.
