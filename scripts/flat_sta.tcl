@@ -84,8 +84,33 @@ set_timing_derate -late -cell_delay 1.10 $slice_typical_only
 
 # constrained endpoints
 sta::redirect_string_begin
-check_setup -verbose
+check_setup -verbose -no_clock -multiple_clock -unconstrained_endpoints -loops -generated_clocks -no_output_delay
 set problems [string trim [sta::redirect_string_end]]
+
+# An input without an input delay passes only where a maximum delay bounds every path from it, as
+# the constraints do for the asynchronous resets and the static straps.
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay
+set unclocked [string trim [sta::redirect_string_end]]
+foreach line [split $unclocked \n] {
+  if {![regexp {^\s*(\S+)$} $line -> name] || [get_ports -quiet $name] eq ""} {
+    continue
+  }
+  set ends [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+  set bounded [llength $ends]
+  foreach end $ends {
+    if {![$end is_path_delay]} {
+      set bounded 0
+    }
+  }
+  if {!$bounded} {
+    append problems "\ninput without an input delay or a maximum delay on every path: $name"
+  }
+}
+if {$unclocked ne "" && ![regexp -line {^\s*\S+$} $unclocked]} {
+  fail "unparsed check_setup -no_input_delay report: [lindex [split $unclocked \n] 0]"
+}
+set problems [string trim $problems]
 if {$problems ne ""} {
   puts $problems
   puts $summary "check_setup [llength [split $problems \n]] [lindex [split $problems \n] 0]"
