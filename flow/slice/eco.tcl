@@ -105,18 +105,19 @@ report_worst_slack -max -digits 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_worst_slack -min -digits 1
 
-# slew, setup and hold on the extracted parasitics
+# slew, setup and hold on the extracted parasitics, which sign-off extracts alike, so the repairs
+# keep 5 ps to spare where the earlier stages keep 30 ps of setup and 18 ps of hold
+set eco_margin 5
 repair_design -slew_margin 5
 
 # Setup repair holds scan_en and test_mode at their functional values, and hold repair leaves them
 # free so that shift paths are repaired too.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $eco_margin -skip_last_gasp
 unset_case_analysis [get_ports {scan_en test_mode}]
-# Sign-off parasitics are extracted like these, so the hold margin is 5 ps rather than the 15 of
-# the earlier stages, which would add buffers on some 260 endpoints. Hold buffers keep the setup
-# margin, since one on an input port otherwise took a port path 1 ps past setup.
-repair_timing -hold -hold_margin 5 -setup_margin $setup_margin
+# Hold buffers keep the setup margin, since one on an input port otherwise took a port path 1 ps
+# past setup.
+repair_timing -hold -hold_margin $eco_margin -setup_margin $eco_margin
 
 # legalize new and changed cells only
 set locked {}
