@@ -302,10 +302,7 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 2 $tie
 }
 estimate_parasitics -placement
-
-# The strips carry nets of 200 um and more, such as mem_ready from the east pins to the arbiter,
-# which took 170 ps at SS on two buffers. Repeaters every 100 um keep such nets in their cells.
-repair_design -max_wire_length 100
+repair_design
 
 # Setup repair holds scan_en and test_mode at their functional values, and hold repair leaves them
 # free so that shift paths are repaired too. Setup repair keeps the buffers of the electrical
