@@ -183,12 +183,34 @@ count of violations left.
      - 0
      - 3,199.8
      - 26,347
+   * - slice-10
+     - slice
+     - routed, GDS, sign-off
+     - +27.6 (sign-off, SS)
+     - 0
+     - -6.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,201.9
+     - 30,685
+   * - top-9
+     - top
+     - routed, GDS, sign-off
+     - -91.9 (sign-off, SS)
+     - -7,804
+     - -234.7 (sign-off, FF)
+     - 0
+     - 0
+     - 3,375.7
+     - 27,531
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
-(slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2) and `top_route.rst`_
-(top-3 to top-8).
+(slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
+(top-3 to top-8) and `closure.rst`_ (slice-10 and top-9, the top grid study
+and the ECO trials).
 
 .. _slice_place.rst: slice_place.rst
 .. _top_place.rst: top_place.rst
 .. _slice_route.rst: slice_route.rst
 .. _top_route.rst: top_route.rst
+.. _closure.rst: closure.rst

@@ -1,0 +1,318 @@
+Closure of both levels
+======================
+
+Runs slice-10 and top-9 take the misses of runs slice-9 and top-8 to their
+causes, with the changes below in one pass through both levels. Run top-9's
+tree and routing read slice views written from slice-10's global-routed
+database (``make slice-route-views``), so the top was routed while the slice
+was in detailed routing; its sign-off reads the views of the routed slice.
+
+Slice changes (slice-10)
+------------------------
+
+- Every output port that a tie cell holds gets a cell of its own. In slice-9,
+  21 constant ``miss_payload`` bits shared one TIELO, which joined the top's
+  nets on those pins and gave the quad's four LVS shorts.
+- The lower tag SRAMs stand one M4 track (48 nm) below the upper ones. Abutted,
+  their pins stood 48 nm from the other SRAM's obstruction, the router's last
+  two markers in slice-9.
+- An SRAM clock pin hangs on a second buffer beside its register-tree leaf,
+  driven from the leaf's input net, so that the SRAM's 25 fF no longer slow the
+  leaf's register clock pins (81 ps at TT on five pins in slice-9).
+- Setup margin 30 ps (was 10), hold margin 18 ps (was 15), and a 10 ps slew
+  margin in the electrical repair. A hold margin of 22 ps stopped the tree
+  stage at the repair's buffer limit::
+
+    [INFO RSZ-0032] Inserted 5737 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+  With 18 ps and a limit of 30% the tree stage inserted 4,540 hold buffers
+  (3,604 in slice-9) and ended at -73.9 ps of setup (placement parasitics,
+  -116.0 ps in slice-9).
+
+Sign-off run of slice-10
+------------------------
+
+Detailed routing on eight threads took about 2 h 15 min while other runs
+shared the machine, with 10,737, 1,790, 1,280, 61 and then no violations. The
+whole sign-off run (``signoff run --record``) is OPEN with 27 checks passing,
+DRC (on the slice's 258 rules) and LVS among them::
+
+  fail hold/func/SS: -0.001473 ns (at least 0), req_payload[79] to u_port.head_opcode[3]$_DFF_P_/D; 1 of 8974 endpoints miss
+  fail hold/func/FF: -0.006871 ns (at least 0), u_tracker.miss_payload[43]$_DFF_P_/QN to u_tracker.pick_q[5]$_DFFE_PP_/SI; 3 of 8974 endpoints miss
+  SIGNOFF OPEN slc_slice (not signed off): 27 passed; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-9
+     - slice-10
+   * - setup WNS, SS / TT / FF
+     - -27.2 / +121.4 / +172.6 ps
+     - +27.6 / +126.8 / +177.9 ps
+   * - hold WNS, SS / TT / FF
+     - -2.4 / +0.7 / -2.1 ps
+     - -1.5 / +1.2 / -6.9 ps
+   * - clock slew at TT
+     - 81.1 ps on 5 pins
+     - 56.9 ps (limit 60)
+   * - signal slew
+     - 349 ps on up to 10 pins
+     - 290 ps at most (limit 320)
+   * - IR drop, VDD / VSS
+     - 0.613% / 0.594%
+     - 0.587% / 0.594%
+   * - router violations
+     - 2
+     - 0
+   * - cells placed, no fill or taps
+     - 29,919
+     - 30,685
+   * - cell area, utilization
+     -
+     - 4,201.9 um2, 58.5%
+   * - wire length
+     - 254,178 um
+     - 253,931 um
+   * - power, virus workload
+     - 57.2 mW
+     - 57.2 mW
+
+The scan shift simulation passes on all eight chains of the routed netlist,
+and SLVT cells are 12.21% of the placed cells. The first whole run of this
+layout failed as well on six rows of ``signoff/pending`` under which nothing
+failed any more (setup, slews, markers, IR); they were taken out and the run
+repeated.
+
+The memory port's setup (top-9)
+-------------------------------
+
+In run top-8, ``mem_ready`` missed setup by 207 ps at SS into the enables of
+the arbiter's two clock gates. Its 550 ps budget leaves about 450 ps, of which
+the 240 um from the east pins to the arbiter at the centre of the south strip
+took 120 ps, five gates took 200 ps, and the gates' clock pins sit about
+150 ps ahead of the registers. The arbiter now forms each next state for both
+values of ``mem_ready`` and selects between them last. The clock gates open for
+either value, and the accept register of the bandwidth unit moved into the
+arbiter (it stood some 300 um from the memory pins and missed by 99 ps).
+
+Written as plain logic, the select did not survive synthesis: ABC folded
+``mem_ready`` into three gates ahead of a 39-load buffer, and the placed tree
+missed by 103 ps on every queue register. The select now sits in a module of
+its own (``slc_quad_late_select``), which hierarchical synthesis keeps, and
+the miss after the tree fell to 50 ps (placement parasitics)::
+
+  mem_ready (in)                              68.4  1321.6
+  wire1732/Y (BUFx12f_ASAP7_75t_SL)           41.1  1362.7
+  u_arbiter/rebuffer6355/Y (BUFx6f)           64.2  1426.9
+  ...
+  u_arbiter/u_head_select/_251_/Y (AO21x2)    22.0  1584.5
+  slack (VIOLATED)                                   -50.0
+
+Most of what is left is the wire from the port, on two buffers. The tree stage
+now runs the electrical repair with repeaters at most every 100 um.
+
+The two clock trees at FF (top-9)
+---------------------------------
+
+Run top-8 missed hold by 93 ps at FF on ``reg_clk`` registers feeding ``clk``
+registers, although the stage had aligned the two trees' mean arrivals at SS.
+In the routed top-8, the ``clk`` tree had 117 to 138 ps in one wire of more
+than 200 um from its root buffer and 81 ps in another inside the tree; wire
+delay stays the same at every corner, while the ``reg_clk`` root's BUFx4 chain
+scales with the corner::
+
+  wire6145/Y (BUFx12f_ASAP7_75t_SL)      36.7 fF   25.4  356.9 (SS)
+  clkbuf_regs_0_clk/Y (BUFx12f_ASAP7_75t_L)        138.5  495.4 (SS)
+  clkbuf_regs_0_clk/Y (BUFx12f_ASAP7_75t_L)        116.9  323.4 (FF)
+
+The tree stage now puts a repeater at least every 80 um on the clock nets
+(``repair_clock_nets -max_wire_length 80``) before the trees are aligned.
+The clock gates whose registers lie on port paths are then delayed up to the
+port registers' mean; in run top-9 no gate needed it (the arbiter's gated
+registers arrived within 9 ps of the target).
+
+Top grid (IR study)
+-------------------
+
+Study copies of run top-7's routed database, with only the power grid rebuilt
+and ``signoff run --only power,ir`` (21 minutes a run), located the drop.
+Tracing the largest currents from the worst node back to a bump (VDD,
+16.9 mV against the reported 16.7 mV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - top-7 grid (mV)
+     - M8 at 5.4 um (mV)
+     - and M7 pairs (mV)
+   * - slice M6 pin row to the nearest via
+     - 1.08
+     - 1.47
+     - 0.67
+   * - V6
+     - 0.18
+     - 0.31
+     - 0.35
+   * - M7
+     - 1.22
+     - 0.63
+     - 0.70
+   * - M8, bump column to slice centre
+     - 14.3
+     - 8.9
+     - 8.9
+   * - V7, V8, M9
+     - 0.1
+     - 0.1
+     - 0.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - top-7: M7 0.544 um at 4.32 um, M8 1.6 um at 10.8 um
+     - 2.391%
+     - 2.548%
+   * - M8 1.6 um at 5.4 um
+     - 1.614%
+     - 1.706%
+   * - and M7 in VDD/VSS pairs astride each slice's centre
+     - 1.517%
+     - 1.533%
+   * - and M8 1.9 um at 5.9 um (not taken: the deck's results cover 1.6 um)
+     - 1.403%
+     - 1.463%
+
+M8 carries each bump's current sideways to the slices' centre lines, where the
+analysis draws each slice's current. Denser M8 is the real gain; the M7 pairs
+gain mostly from the way a slice's current is drawn at the middle of its pin
+rows, and cost no signal tracks. The grid of the third row is in
+``flow/top/pdn.tcl`` from run top-9 on.
+
+ECO trial on run top-7
+----------------------
+
+``flow/top/eco.tcl`` ran on a copy of run top-7's routed database with the
+slice's views of run slice-9 (eight threads, sharing the machine with other
+runs). On the extracted parasitics it split 11 clock leaves for slew, and hold
+repair inserted 2,285 buffers on 186 endpoints and took hold from -93.7 to
+-11.9 ps (setup -291.1 to -203.0 ps). It then routed 4,237 nets again, those of
+the 2,409 new or moved cells and of the cells beside them. The first iteration
+ended with 10,754 violations, more than a route from scratch (8,469), because
+the new cells sat under the wires that were kept, and the third stopped::
+
+  [ERROR DRT-1231] Pin u_arbiter/mem_payload\[50\]$_DFF_P_/D does not have access point
+
+The stage's retry had read the pin from the error's text, which carries only
+the code; it now reads the router's log. Both ECO stages stay outside the chain
+to the final database, and the tree stage's repair has to leave few misses.
+
+Tree, routing and sign-off of top-9
+-----------------------------------
+
+Run top-9 is the RTL of commit ``096973b`` on the flow of commit ``e9cf675``.
+The tree stage's log, with placement parasitics::
+
+  slice insertion 293.4 ps, slice flops 645.0 ps, core clock registers 364.2 ps
+  235 port registers, mean clock arrival 683.8 ps
+  u_arbiter_u_head_gate_u_icg_clock_delay: arrival 670.5 ps, target 675.8 ps
+  [INFO RSZ-0032] Inserted 1558 hold buffers.
+
+Global routing had no overflow (322,496 um), and detailed routing on eight
+threads took 75 minutes while the slice routed beside it, with 9,018, 1,462,
+999, 3 and then no violations. The whole sign-off run (``signoff run
+--record``, eight cores) passes equivalence, structure, crossings, placement,
+grid, routing, DRC (on 231 of 1,152 windows, with the 17 marker classes that
+stock blocks break not judged), the SDC, constraint and exception checks, the
+bench, coverage, mutants, the RTL comparison and the gate-level bench on the
+routed netlist. It started before slice-10's own run had ended, and so read no
+slice power (15.7 mW in all); power, IR drop and the levels check were run again
+afterwards with ``--only power,ir,levels``, which gives 244.5 mW and the IR
+drop in the table below, within the top's share::
+
+  pass drop/VDD: 1.517 % (at most 1.8), 10.6 mV at u_slice1 (190.35, 128.877)
+  pass drop/VSS: 1.5336 % (at most 1.8), 10.7 mV at u_slice2 (302.67, 128.493)
+
+The misses::
+
+  fail setup/func/SS: -0.091925 ns (at least 0), u_config/cfg_mask_ways[10]$_SDFF_PP0_/QN to u_slice3/cfg_mask_ways[10]; 221 of 5421 endpoints miss
+  fail hold/func/FF: -0.23474 ns (at least 0), u_bandwidth/g_class[12].tokens[1]$_DFFE_PP_/QN to u_bandwidth/g_class[13].tokens[2]$_DFFE_PP_/SI; 360 of 5383 endpoints miss
+  fail port_skew/func/SS/clk: 0.20045 ns (at most 0.05), u_bandwidth/g_class[13].level[0]$_SDFF_PP0_/CLK at 0.888, mean 0.6875
+  fail shorts: 1 shorts: the inside of u_slice1 to u_arbiter/net6283
+  fail lef/slc_slice: 12 differences from the LEF that the layout was made with
+
+The hold, skew, slew and LVS misses have one cause. The last change of the
+flow before this run gave the tree stage's electrical repair a 100 um wire
+limit, and the repair then buffered clock nets as well. Its buffers were placed
+along straight lines across the slices, and legalization moved them into the
+channels between the slices. The chain from ``clknet_leaf_3_clk`` to the bucket
+gate of bandwidth class 13 ends in 54 fF of wire::
+
+  wire6281/Y (BUFx6f_ASAP7_75t_SL)     53.9 fF    0.0084   0.0130   0.3765
+  wire6280/Y (BUFx12f_ASAP7_75t_SL)    13.8 fF    0.0356   0.2316   0.6082
+  u_bandwidth/g_class[13].u_bucket_gate/u_icg/GCLK                  0.6376
+
+so that class's registers are clocked 300 ps after class 12's, whose scan
+chain runs into them, and one buffer of the chain (``u_arbiter/wire6283``)
+stands in the channel beside slice 1, where LVS finds it joined to the slice.
+Commit ``b69d54c`` takes the limit back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-8
+     - top-9
+   * - setup WNS, functional mode, SS / TT / FF
+     - -207.4 / -92.0 / -28.3 ps
+     - -91.9 / +83.6 / +148.2 ps
+   * - setup misses at SS
+     - 166 endpoints, 4,463 ps in all
+     - 221 endpoints, 7,804 ps in all
+   * - hold WNS, functional mode, SS / TT / FF
+     - -11.3 / -64.3 / -93.4 ps
+     - -172.2 / -212.5 / -234.7 ps
+   * - shift mode setup at SS
+     - -4,583.8 ps
+     - +332.4 ps
+   * - clock pins over 60 ps of slew, TT
+     - 75, worst 178 ps
+     - 18, worst 72.5 ps
+   * - port registers of ``clk`` over 50 ps from the mean, SS
+     - 15 of 148 (69 ps)
+     - 13 of 228 (200 ps)
+   * - signal slew over 320 ps, SS
+     - 53 pins, worst 446 ps
+     - 19 pins, worst 662 ps
+   * - LVS shorts
+     - 4
+     - 1
+   * - static IR drop, VDD / VSS
+     - 2.391% / 2.548%
+     - 1.517% / 1.534%
+   * - flat timing, functional mode: setup at SS, hold at FF
+     - -142.7 / -93.4 ps
+     - -125.8 / -234.7 ps
+
+The ``mem_ready`` paths no longer appear among the misses at SS. The setup
+misses are now the paths into the slices' configuration and request inputs;
+the top's tree was balanced to the global-route views of slice-10, whose
+insertion delay at SS (242 to 344 ps) is 17 to 33 ps above the routed slice's
+(225 to 311 ps). The macro check finds the slice LEF that the top was placed
+and routed with (written from the placed slice) unlike the routed slice's,
+whose obstructions start at x = 1.093 um instead of 2.16 um on every layer;
+the cause is not yet found.
+
+The project's own scripts on run top-9: the scan shift simulation passes on
+all 40 chains of the routed quad (744 s); the four-state reset check passes
+with the routed netlists of top-9 and slice-10; the SLVT share is 2.06% of the
+top's own 27,531 cells and 10.35% of the quad's 150,271. The IR script reads
+1.87% on both rails at the nominal phase at 1.25 times the virus power, and
+1.87% (VDD) and 2.30% (VSS) at the swapped phase, against 2.25%; at the
+nominal phase and 1.0 times it reads 1.50% where sign-off reads 1.53%. ``ir/top9_vdd.png`` and ``ir/top9_vss.png`` are the maps of this
+run on the same scale as the first ones (red at 1.8%).

@@ -10,50 +10,62 @@ with 26 SRAM macros in all.
 
 ![placed quad](runs/top_place.png)
 
-The design is **not signed off**. This is the first full pass: both levels
-are placed with stitched scan chains, have clock trees, are routed (the top
-without router violations, the slice with two left) and have their GDS, and
-each has had a whole sign-off run (both FAIL). Their misses stand in `signoff/pending` with their figures.
+The design is **not signed off**. Both levels are placed with stitched scan
+chains, have clock trees, are routed without router violations and have their
+GDS, and each has had a whole sign-off run. The slice's run is OPEN with 27
+checks passing: its only misses are hold on four endpoints, by at most 6.9 ps.
+The quad's run is FAIL with 23 checks passing, DRC among them. Besides its
+misses, it failed on pending rows with nothing left under them (the shift
+mode's setup and the IR drop, now out, and the record, whose row now gives
+its new reason). That run started before the slice's own run had ended and
+read no slice power, so the quad's power and IR figures come from a run of
+those checks after it (`--only power,ir,levels`). Every miss stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
-Slice figures come from the flow and RTL of commit `4bae38a` (`make
-slice-views slice-gds`, then `signoff run signoff/slc_slice.toml`, run
-slice-9). Top figures come from run top-8: the flow of commit `90ce09a` (the
-routed slice's corrected views, then the top's tree, routing and GDS) and a
-sign-off run of every check but DRC and the RTL-only ones; DRC, LVS and the
-RTL checks are from the whole run top-7 on the flow of commit `9a877b5`. The
-bench figures come from the RTL of commit `21c1410`, which the RTL has not
-changed since. Runs are recorded in [runs/](runs/index.rst). The SRAM timing
-views are typical-only, so every slack is an estimate.
+Slice figures come from run slice-10: the flow of commit `d45c740` (`make
+slice-gds slice-views`) and `signoff run --record signoff/slc_slice.toml`. Top
+figures come from run top-9: the RTL of commit `096973b`, the flow of commit
+`e9cf675` (its tree and global routing on the views of slice-10's
+global-routed database) and `signoff run --record signoff/slc_quad.toml` on the
+views of the routed slice-10. Commit `b69d54c` takes back that flow's last
+change, the cause of run top-9's hold and clock-skew misses (see Open), so
+`make` now builds a top that has not been run. Runs are recorded in
+[runs/](runs/index.rst), the last two in [runs/closure.rst](runs/closure.rst).
+The SRAM timing views are typical-only, so every slack is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | lookups per 1,000 cycles, quad, sustained read workload | at least 3,400 | 3,591 | bench run `sustained` |
 | hit response | at most 6 cycles | 5 cycles | bench run `sustained` |
-| slice setup, SS / TT / FF, functional mode | at least 0 | -27.2 / +121.4 / +172.6 ps (13 endpoints miss at SS) | sign-off, run slice-9 |
-| slice hold, SS / TT / FF | at least 0 | -2.4 / +0.7 / -2.1 ps | sign-off, run slice-9 |
-| slice shift mode, SS setup | at least 0 | +222.8 ps | sign-off, run slice-9 |
-| top setup, SS / TT / FF, functional mode | at least 0 | -207.4 / -92.0 / -28.3 ps (166 endpoints miss at SS, worst from `mem_ready`) | sign-off, run top-8 |
-| top hold, SS / TT / FF, functional mode | at least 0 | -11.3 / -64.3 / -93.4 ps (159 endpoints miss at FF, `reg_clk` to `clk`) | sign-off, run top-8 |
-| flat timing across the hierarchy, functional mode | at least 0 | setup -142.7 ps at SS, hold -93.4 ps at FF | `scripts/flat_sta.py`, run top-8 |
-| static IR drop at the virus power, VDD / VSS | slice 0.6%, top 1.8% | slice 0.613% / 0.594% (slice-9); top 2.391% / 2.548% (top-8) | sign-off |
-| IR drop at the swapped bump phase, 1.25 times the virus power | 2.25% | VDD 2.91%, VSS 3.06% (nominal phase 2.93% and 3.07%) | `scripts/ir_phases.py`, run top-8 |
-| power under the virus | | slice 57.2 mW (slice-9); quad 244.1 mW (top-8, each slice copy at its own run's power) | sign-off |
-| DRC, LVS, equivalence, gate-level bench | clean | slice: pass, 2 router markers (M4 spacing). Top: equivalence and gate-level bench pass; LVS finds 4 shorts through the slices' constant payload outputs; DRC passes on 231 of 1,152 windows, with the marker classes that stock blocks break not judged (top-7) | sign-off, slice-9, top-7 and top-8 |
-| cells | slice about 22,000, top 24,000 planned | slice 25,847 at synthesis, 29,919 placed; top 23,184 at synthesis, 26,347 of its own placed (cells, no fill or taps) | sign-off |
-| die and core | | slice 104.22 x 205.20 um, core 99.90 x 200.88 um (58.2%); quad 476.28 x 238.14 um | sign-off |
-| SLVT share of cells | at most 32% | slice 12.33%, top's own cells 1.96%, quad 10.46% (top-8) | `scripts/slvt_share.py` |
-| scan | every flop but the TAP and the first synchronizer stages | slice 3,997 flops on 8 chains; quad 18,405 on 40 chains (262 to 500 flops); shift simulation passes on the routed netlists of slice-9 and top-8 | `scripts/scan_shift.py` |
-| no unknown control output after reset | none | none on RTL, nor with the routed netlists (slice-9, top-7) | `scripts/reset_xcheck.sh` |
+| slice setup, SS / TT / FF, functional mode | at least 0 | +27.6 / +126.8 / +177.9 ps | sign-off, run slice-10 |
+| slice hold, SS / TT / FF | at least 0 | -1.5 / +1.2 / -6.9 ps (1, 0 and 3 endpoints miss) | sign-off, run slice-10 |
+| slice shift mode, SS setup | at least 0 | +208.5 ps | sign-off, run slice-10 |
+| top setup, SS / TT / FF, functional mode | at least 0 | -91.9 / +83.6 / +148.2 ps (221 endpoints miss at SS, worst from the configuration registers into slice 3) | sign-off, run top-9 |
+| top hold, SS / TT / FF, functional mode | at least 0 | -172.2 / -212.5 / -234.7 ps (360 endpoints miss at FF, behind one long clock wire) | sign-off, run top-9 |
+| top shift mode, SS setup | at least 0 | +332.4 ps | sign-off, run top-9 |
+| flat timing across the hierarchy, functional mode | at least 0 | setup -125.8 ps at SS, hold -234.7 ps at FF | `scripts/flat_sta.py`, run top-9 |
+| static IR drop at the virus power, VDD / VSS | slice 0.6%, top 1.8% | slice 0.587% / 0.594% (slice-10); top 1.517% / 1.534% (top-9) | sign-off |
+| IR drop at the swapped bump phase, 1.25 times the virus power | 2.25% | swapped phase VDD 1.87%, VSS 2.30%; nominal phase 1.87% on both rails | `scripts/ir_phases.py`, run top-9 |
+| power under the virus | | slice 57.2 mW (slice-10); quad 244.5 mW (top-9, each slice copy at its own run's 57.2 mW) | sign-off |
+| clock slew at TT, port register skew | 60 ps, 50 ps | slice 56.9 ps, 30.0 ps; top 72.5 ps on 18 pins, 200.5 ps | sign-off |
+| DRC, LVS, equivalence, gate-level bench | clean | slice: all pass (slice-10). Top: DRC passes on the 231 of 1,152 windows that the deck ran on, with the marker classes that stock blocks break not judged; equivalence and the gate-level bench pass; LVS finds one short (top-9) | sign-off |
+| cells | slice about 22,000, top 24,000 planned | slice 25,847 at synthesis, 30,685 placed; top 24,190 at synthesis, 27,531 of its own placed (cells, no fill or taps) | sign-off |
+| die and core | | slice 104.22 x 205.20 um, core 99.90 x 200.88 um (58.5%); quad 476.28 x 238.14 um | sign-off |
+| SLVT share of cells | at most 32% | slice 12.21%, top's own cells 2.06%, quad 10.35% (top-9) | `scripts/slvt_share.py` |
+| scan | every flop but the TAP and the first synchronizer stages | slice 3,997 flops on 8 chains; quad 18,405 on 40 chains (262 to 500 flops); shift simulation passes on the routed netlists of slice-10 and top-9 | `scripts/scan_shift.py` |
+| no unknown control output after reset | none | none on RTL, nor with the routed netlists of slice-10 and top-9 | `scripts/reset_xcheck.sh` |
 | coverage of lines and branches, top / slice | at least 90% | 99.86% and 99.31% / 99.78% and 99.29% | `signoff run --only coverage` |
 | mutants caught, top / slice | 26 of 30 and 14 of 20 | 27 and 20 / 28 and 19 | `signoff run --only mutants` |
 | memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on both routed netlists | bench run `bist`, sign-off gatesim |
 
 ## Closed and open
 
-RTL freeze: the RTL of commit `21c1410` is frozen. A later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL of commit `21c1410` was frozen. Two later changes to the
+miss arbiter have their reasons from run top-8's and the next tree's timing
+reports in their commit messages (`48f43e4`, `096973b`); the RTL of commit
+`096973b` is the frozen RTL now.
 
 Closed: the specification, the reference model, the protocol models, the RTL,
 the testbench (coverage in CI at both levels), the constraints of both modes,
@@ -65,35 +77,36 @@ scan shift simulation (`scripts/scan_shift.py`), four-state reset check
 (`scripts/slvt_share.py`), IR drop at the swapped bump phase
 (`scripts/ir_phases.py`) and IR maps (`scripts/ir_map.py`). Each was seen to
 fail on a bad input. IR maps of both levels from their first sign-off runs are
-in `runs/ir/`.
+in `runs/ir/`, with the top's maps of run top-9 on the new grid beside them. At the slice, setup, clock slew, signal slew, IR drop, DRC,
+LVS and the router's markers are closed (run slice-10).
 
 Open (each miss with its figure in `signoff/pending`):
 
-- Top timing: the `mem_ready` paths into the miss arbiter and its clock gates
-  miss setup at SS, hold misses on the `reg_clk` to `clk` paths at FF and TT
-  (the two trees were aligned at SS alone), and the shift mode's
-  `jtag_trst_n` path through the reset bypass into the BIST start
-  synchronizer has no bound of its own. Port registers of the arbiter sit
-  80 to 90 ps from the mean clock arrival (50 ps allowed), and 78 TAP clock
-  pins have up to 195 ps of slew.
-- Top LVS: the slice drives several constant payload outputs from one tie
-  net, so the top's nets on those pins are joined inside the slice. Each
-  constant output needs a tie cell of its own in the slice's next layout.
-- Top IR drop at the slice pins is over the top's 1.8% share.
-- Slice misses from run slice-9: setup -27.2 ps at SS on 13 endpoints, hold
-  -2.4 ps, clock slew 81 ps on five clock pins, signal slew on up to ten
-  pins, two M4 spacing markers between the stacked tag SRAMs (their pins stand
-  48 nm from the other SRAM's obstruction, so a gap of one M4 track is needed
-  in the macro placement), and VDD drop 0.613% against 0.6%.
-- ECO stages: `flow/slice/eco.tcl` repairs the slice's timing on extracted
-  parasitics, but its incremental detailed route stops with DRT-1231 on an
-  untouched scan-enable net, so the final databases still come from detailed
-  routing. The top has no ECO stage yet.
-- `runs/signoff.csv` is not yet recorded (record check), and the slice's whole
-  run must pass before the quad's `levels` check can.
-- Run top-8's sign-off left out DRC, which takes over an hour at the top; run
-  top-7, on a layout from the same scripts but the uncorrected slice views,
-  has the whole run.
+- Top hold and clock skew (run top-9). The tree stage's electrical repair,
+  given a 100 um wire limit, buffered clock nets too, and legalization moved
+  the new buffers off the slices into the channels between them. One chain,
+  from `clknet_leaf_3_clk` to the clock gate of bandwidth class 13, ends in
+  54 fF of wire into a BUFx12f (232 ps, 662 ps of slew), so that gate's
+  registers are clocked 300 ps after their neighbours': hold -234.7 ps at FF
+  on 360 endpoints, 200 ps of port register skew, and the one LVS short, where
+  a buffer of that chain stands in the channel beside slice 1. Commit
+  `b69d54c` takes the limit back; long signal nets still need repeaters that
+  stay off the slices and off the clock.
+- Top setup: -91.9 ps at SS on 221 endpoints, worst from the configuration
+  registers into slice 3. The top's tree was balanced to the slice's
+  global-route views, whose insertion delay at SS (242 to 344 ps) is 17 to
+  33 ps above the routed slice's (225 to 311 ps).
+- Slice hold: -1.5 ps at SS on one request input and -6.9 ps at FF on three
+  scan paths of the tracker. The slice ECO (`make slice-eco`) repairs them
+  with three buffers, but its incremental route kept some 250 M1 and M2
+  spacing violations through three iterations of 20 minutes and was stopped.
+  The top ECO (`make top-eco`) stopped with DRT-1231 in its third iteration on
+  run top-7's database. Both stay outside the chain to the final database.
+- The quad's `levels` check needs the slice's whole run to pass.
+- Flat timing's constraint check lists 63 unconstrained endpoints in the
+  functional mode (the scan chain heads behind the untimed scan inputs and the
+  reset synchronizers' first stages, which sign-off bounds by maximum delays)
+  and 17,240 in the shift mode.
 
 Known weaknesses:
 
@@ -116,11 +129,12 @@ Known weaknesses:
 - The scan shift simulation uses zero-delay cell models with a 10 ps
   clock-to-output step on flip-flops, so it checks chain order and length,
   not hold.
-- The flat timing script treats the functional mode's resets and strap,
-  which sign-off bounds by maximum delays, as inputs without an input delay,
-  and fails on them.
-- The slice trunk's delay buffers are sized for the latest slice; about 30 ps
-  of the quad's insertion delay could be saved with a faster trunk.
+- The quad's insertion delay is about 690 ps at SS, set by the slice's own
+  tree (225 to 311 ps) and the slice trunk, so the 5% derates cost every port
+  path of the top some 60 ps between the late reference and the early capture
+  clock.
+- The top grid's M7 pairs are centred on the slices by one offset, which holds
+  while the slices stand 26 strap pitches apart.
 
 ## Using it
 
@@ -136,7 +150,8 @@ model`), Python 3.11 with pytest and NumPy.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make slice-place`, `make top-place` | the flow of one level up to placement |
 | `make slice-gds slice-views`, `make top-gds` | the flow of one level to GDS; the slice also writes its views for the top |
-| `make slice-eco` | the slice ECO stage on the routed database (not yet in the chain to GDS) |
+| `make slice-route-views` | the slice's views from its global-routed database, which the top's tree and global routing read |
+| `make slice-eco`, `make top-eco` | the ECO stage of one level on its routed database (not in the chain to GDS) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels (slice first), then `make own-checks` |
 | `make own-checks` | the project's own scripts on the final netlists and sign-off outputs |
 
