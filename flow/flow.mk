@@ -97,14 +97,13 @@ $(eval $(call slice_stamp,droute,$(slice_build)/5_1_groute.odb $(slice_settings)
 $(slice_build)/5_2_droute.odb: $(slice_stamps)/droute.hash
 	$(call slice_openroad,droute,$(slice_flow)/droute.tcl)
 
-# ECO on the extracted parasitics: clock leaves, slew, setup and hold, then an incremental route.
-# Not yet part of the chain to the final database: its detailed route stops with DRT-1231.
+# hold ECO on the extracted parasitics by threshold-voltage swaps, which need no routing
 $(eval $(call slice_stamp,eco,$(slice_build)/5_2_droute.odb $(slice_settings) $(slice_sdc) $(slice_flow)/eco.tcl $(slice_common)/open.tcl,$(slice_tools)))
 $(slice_build)/5_3_eco.odb: $(slice_stamps)/eco.hash
 	$(call slice_openroad,eco,$(slice_flow)/eco.tcl)
 
 # filler, final database, DEF and netlist
-$(eval $(call slice_stamp,final,$(slice_build)/5_2_droute.odb $(slice_settings) $(slice_flow)/final.tcl,$(slice_tools)))
+$(eval $(call slice_stamp,final,$(slice_build)/5_3_eco.odb $(slice_settings) $(slice_flow)/final.tcl,$(slice_tools)))
 $(slice_build)/final.odb: $(slice_stamps)/final.hash
 	$(call slice_openroad,final,$(slice_flow)/final.tcl)
 
@@ -126,16 +125,6 @@ $(slice_views)/slc_slice_slow.lib $(slice_views)/slc_slice_typical.lib $(slice_v
 	    > $(slice_logs)/views_$$corner.log 2>&1 || { tail -n 20 $(slice_logs)/views_$$corner.log; exit 1; }; \
 	done
 
-# views from the global-routed database, for the top's tree and routing
-slice_route_views := $(slice_build)/views_groute
-$(eval $(call slice_stamp,route_views,$(slice_build)/5_1_groute.odb $(slice_settings) $(slice_sdc) $(slice_flow)/views.tcl,$(slice_tools)))
-$(slice_route_views)/slc_slice_slow.lib $(slice_route_views)/slc_slice_typical.lib $(slice_route_views)/slc_slice_fast.lib &: $(slice_stamps)/route_views.hash
-	@mkdir -p $(slice_logs)
-	@for corner in slow typical fast; do \
-	  VIEW_SOURCE=groute VIEW_CORNER=$$corner SLICE_BUILD=$(slice_build) openroad -no_init -threads $(slice_threads) -exit $(slice_flow)/views.tcl \
-	    > $(slice_logs)/views_groute_$$corner.log 2>&1 || { tail -n 20 $(slice_logs)/views_groute_$$corner.log; exit 1; }; \
-	done
-
 # layout picture
 $(eval $(call slice_stamp,image,$(slice_build)/3_place.odb $(slice_flow)/image.tcl,$(slice_tools)))
 $(slice_build)/slice_place.png: $(slice_stamps)/image.hash
@@ -145,7 +134,7 @@ $(slice_build)/slice_place.png: $(slice_stamps)/image.hash
 	  || { tail -n 20 $(slice_logs)/image.log; exit 1; }
 
 .PHONY: slice-synth slice-scan slice-floorplan slice-macros slice-pins slice-taps slice-power slice-place slice-image slice-check \
-  slice-cts slice-groute slice-droute slice-eco slice-final slice-gds slice-views slice-route-views
+  slice-cts slice-groute slice-droute slice-eco slice-final slice-gds slice-views
 slice-synth: $(slice_synthesized)
 slice-scan: $(slice_build)/2_1_scan.odb
 slice-floorplan: $(slice_build)/2_2_floorplan.odb
@@ -161,7 +150,6 @@ slice-droute: $(slice_build)/5_2_droute.odb
 slice-eco: $(slice_build)/5_3_eco.odb
 slice-final: $(slice_build)/final.odb
 slice-gds: $(slice_build)/final.gds
-slice-route-views: $(slice_route_views)/slc_slice_slow.lib $(slice_route_views)/slc_slice_typical.lib $(slice_route_views)/slc_slice_fast.lib
 slice-views: $(slice_views)/slc_slice_slow.lib $(slice_views)/slc_slice_typical.lib $(slice_views)/slc_slice_fast.lib $(slice_views)/slc_slice.lef
 
 # floorplan rules on the placed slice

@@ -3,9 +3,7 @@ top_flow := $(top_project)/flow/top
 top_common := $(top_project)/flow/common
 top_build ?= $(top_project)/build/top
 top_slice_build := $(top_project)/build/slice
-top_placed_views := $(top_build)/slice_views
-top_route_views := $(top_slice_build)/views_groute
-top_final_views := $(top_slice_build)/views
+top_slice_views := $(top_slice_build)/views
 top_sdc := $(top_project)/constraints/slc_quad.sdc
 top_stamps = $(top_build)/stamps
 top_logs = $(top_build)/logs/stages
@@ -14,10 +12,9 @@ top_synthesized = $(top_build)/results/asap7/slc_quad/base/1_synth.odb
 top_rtl = $(sort $(wildcard $(top_project)/rtl/common/*.sv)) $(sort $(wildcard $(top_project)/rtl/top/*.sv))
 top_tools := $(shell yosys -V 2>/dev/null | head -n 1) $(shell openroad -version 2>/dev/null | head -n 1)
 
-# Stages up to placement read the slice's views from its placed database, so that the top can be
-# placed while the slice is routed. The stages from the clock tree on read the routed slice's views.
-top_env = TOP_BUILD=$(top_build) SLICE_VIEWS=$(top_placed_views) ROUTE_VIEWS=$(top_route_views) FINAL_VIEWS=$(top_final_views) \
-  TOP_SDC=$(top_sdc)
+# Every stage reads the routed slice's views: its abstract is the one that sign-off compares with
+# the slice's layout, and its timing views carry the routed clock tree's insertion delay.
+top_env = TOP_BUILD=$(top_build) SLICE_VIEWS=$(top_slice_views) TOP_SDC=$(top_sdc)
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes.
 # $(1) stamp name, $(2) input files
@@ -40,22 +37,14 @@ endef
 .PHONY: top-always
 top-always:
 
-# slice views from its placed database
-$(eval $(call top_stamp,abstract,$(top_slice_build)/3_place.odb $(top_project)/constraints/slc_slice.sdc $(top_flow)/abstract.tcl))
-$(top_placed_views)/slc_slice.lef $(top_placed_views)/slc_slice_slow.lib &: $(top_stamps)/abstract.hash
-	@mkdir -p $(top_logs)
-	@SLICE_DB=$(top_slice_build)/3_place.odb SLICE_SDC=$(top_project)/constraints/slc_slice.sdc \
-	  SLICE_VIEWS=$(top_placed_views) openroad -no_init -exit $(top_flow)/abstract.tcl > $(top_logs)/abstract.log 2>&1 \
-	  || { tail -n 40 $(top_logs)/abstract.log; echo "top abstract failed, log in $(top_logs)/abstract.log"; exit 1; }
-
 # synthesis
-$(eval $(call top_stamp,synth,$(top_rtl) $(top_sdc) $(top_flow)/config.mk $(top_placed_views)/slc_slice.lef $(top_placed_views)/slc_slice_slow.lib))
+$(eval $(call top_stamp,synth,$(top_rtl) $(top_sdc) $(top_flow)/config.mk $(top_slice_views)/slc_slice.lef $(top_slice_views)/slc_slice_slow.lib))
 $(top_synthesized): $(top_stamps)/synth.hash
 	@mkdir -p $(top_logs)
 	@start=$$(date +%s); \
 	for goal in clean_synth synth; do \
 	  env MAKEFLAGS= make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(top_flow)/config.mk \
-	    WORK_HOME=$(top_build) SLICE_VIEWS=$(top_placed_views) TOP_SDC=$(top_sdc) NUM_CORES=$(top_threads) \
+	    WORK_HOME=$(top_build) SLICE_VIEWS=$(top_slice_views) TOP_SDC=$(top_sdc) NUM_CORES=$(top_threads) \
 	    $$goal >> $(top_logs)/synth.log 2>&1 \
 	    || { tail -n 40 $(top_logs)/synth.log; echo "top synth failed, log in $(top_logs)/synth.log"; exit 1; }; \
 	done; \
@@ -77,21 +66,19 @@ $(eval $(call top_stage,pdn,$(top_build)/2_4_taps.odb,$(top_build)/2_5_pdn.odb,)
 $(eval $(call top_stage,scan,$(top_build)/2_5_pdn.odb,$(top_build)/2_6_scan.odb,$(top_sdc)))
 
 # global placement, scan stitching, repair and legalization
-$(eval $(call top_stage,place,$(top_build)/2_6_scan.odb,$(top_build)/3_place.odb,$(top_sdc) $(top_common)/scan_stitch.tcl))
+$(eval $(call top_stage,place,$(top_build)/2_6_scan.odb,$(top_build)/3_place.odb,$(top_sdc) $(top_common)/scan_stitch.tcl $(top_slice_views)/slc_slice_slow.lib))
 
-# clock trees and global routing on the views of the slice's global-routed database, detailed
-# routing, then the ECO on the routed slice's views
-top_route_lib = $(top_route_views)/slc_slice_slow.lib $(top_route_views)/slc_slice_fast.lib
-top_final_lib = $(top_final_views)/slc_slice_slow.lib $(top_final_views)/slc_slice_fast.lib
-$(eval $(call top_stage,cts,$(top_build)/3_place.odb,$(top_build)/4_cts.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_route_lib)))
-$(eval $(call top_stage,groute,$(top_build)/4_cts.odb,$(top_build)/5_1_groute.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_route_lib)))
+# clock trees, global and detailed routing
+top_slice_lib = $(top_slice_views)/slc_slice_slow.lib $(top_slice_views)/slc_slice_fast.lib
+$(eval $(call top_stage,cts,$(top_build)/3_place.odb,$(top_build)/4_cts.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_slice_lib)))
+$(eval $(call top_stage,groute,$(top_build)/4_cts.odb,$(top_build)/5_1_groute.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_slice_lib)))
 $(eval $(call top_stage,droute,$(top_build)/5_1_groute.odb,$(top_build)/5_2_droute.odb,))
 $(eval $(call top_stage,final,$(top_build)/5_2_droute.odb,$(top_build)/final.odb,))
 
-# ECO on the extracted parasitics and the routed slice's views: clock slew, electrical, setup and
+# ECO on the extracted parasitics: clock slew, electrical, setup and
 # hold, then an incremental route. Not yet part of the chain to the final database: its detailed
 # route stopped with DRT-1231 in its third iteration.
-$(eval $(call top_stage,eco,$(top_build)/5_2_droute.odb,$(top_build)/5_3_eco.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_final_lib)))
+$(eval $(call top_stage,eco,$(top_build)/5_2_droute.odb,$(top_build)/5_3_eco.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_slice_lib)))
 
 # scan chain records of the whole quad
 $(eval $(call top_stamp,chains,$(top_build)/scan_chains_top.json $(top_slice_build)/scan_chains.json $(top_flow)/chains.py))
@@ -100,11 +87,11 @@ $(top_build)/scan_chains.json: $(top_stamps)/chains.hash
 $(top_build)/scan_chains_top.json: $(top_build)/3_place.odb
 
 # GDS, with the slice's layout merged in
-$(eval $(call top_stamp,gds,$(top_build)/final.odb $(top_slice_build)/final.gds $(top_final_views)/slc_slice.lef $(top_common)/gds.sh))
+$(eval $(call top_stamp,gds,$(top_build)/final.odb $(top_slice_build)/final.gds $(top_slice_views)/slc_slice.lef $(top_common)/gds.sh))
 $(top_build)/final.gds: $(top_stamps)/gds.hash
 	@mkdir -p $(top_logs)
 	@$(top_common)/gds.sh slc_quad $(top_build)/final.def $@ $(top_build)/gds \
-	  "$(top_final_views)/slc_slice.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef" "$(top_slice_build)/final.gds" \
+	  "$(top_slice_views)/slc_slice.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef" "$(top_slice_build)/final.gds" \
 	  > $(top_logs)/gds.log 2>&1 || { tail -n 20 $(top_logs)/gds.log; exit 1; }
 
 # reports, picture and bump list
@@ -121,9 +108,8 @@ $(eval $(call top_stamp,bumps,$(top_build)/2_5_pdn.odb $(top_flow)/bumps.py))
 $(top_build)/bumps.toml: $(top_stamps)/bumps.hash
 	openroad -python -exit $(top_flow)/bumps.py $(top_build)/2_5_pdn.odb $@
 
-.PHONY: top-views top-synth top-floorplan top-macros top-pins top-taps top-pdn top-scan top-place top-report \
+.PHONY: top-synth top-floorplan top-macros top-pins top-taps top-pdn top-scan top-place top-report \
   top-image top-bumps top-cts top-groute top-droute top-eco top-final top-gds top-chains
-top-views: $(top_placed_views)/slc_slice.lef $(top_placed_views)/slc_slice_slow.lib
 top-synth: $(top_synthesized)
 top-floorplan: $(top_build)/2_1_floorplan.odb
 top-macros: $(top_build)/2_2_macros.odb

@@ -3,17 +3,14 @@ source [file join [file dirname [info script]] settings.tcl]
 # One corner a session: with several loaded, the fast view would take the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 
-# Views come from the final database. Views from the global-routed one, with global-route
-# parasitics, let the top build its tree and route while the slice is still in detailed routing.
-set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
-set views [expr {$view_source eq "final" ? "$build/views" : "$build/views_$view_source"}]
+set views $build/views
 file mkdir $views
 source $platform/liberty_suppressions.tcl
 set files [dict get [dict create slow $liberty_files typical $typical_liberty_files fast $fast_liberty_files] $corner]
 foreach file $files {
   read_liberty $file
 }
-read_db $build/[dict get {final final.odb groute 5_1_groute.odb} $view_source]
+read_db $build/final.odb
 
 # write_timing_model counts the driving cell of the clock port into every arc, so the constraints
 # are read without set_driving_cell.
@@ -29,18 +26,10 @@ close $views_sdc
 set ::clock_tree_built 1
 read_sdc $views/slc_slice_views_$corner.sdc
 source $platform/setRC.tcl
-if {$view_source eq "final"} {
-  # The extracted values reach the timer only through the SPEF.
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/slc_slice_$corner.spef
-  read_spef $views/slc_slice_$corner.spef
-} else {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-  set_wire_rc -clock -layer M5
-  global_route -congestion_iterations 30
-  estimate_parasitics -global_routing
-}
+# The extracted values reach the timer only through the SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/slc_slice_$corner.spef
+read_spef $views/slc_slice_$corner.spef
 
 write_timing_model -library_name slc_slice_$corner -cell_name slc_slice $views/slc_slice_$corner.lib
 if {$corner eq "slow"} {

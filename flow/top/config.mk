@@ -2,7 +2,7 @@ export DESIGN_NAME = slc_quad
 export PLATFORM = asap7
 
 PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
-SLICE_VIEWS ?= $(PROJECT_DIR)/build/top/slice_views
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/slice/views
 TOP_SDC ?= $(PROJECT_DIR)/constraints/slc_quad.sdc
 
 export SYNTH_HDL_FRONTEND = slang

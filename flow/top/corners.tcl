@@ -1,8 +1,6 @@
 # Both corners, for the clock tree, hold repair and routing. Sign-off times one corner at a time;
-# here the slow corner sets setup and the fast one hold. The tree and global routing read the
-# slice's views from its global-routed database, so that the top can be routed while the slice
-# is in detailed routing. The ECO stage reads the views of the routed slice.
-set slice_views [expr {[info exists ::top_route_views] ? $::env(ROUTE_VIEWS) : $::env(FINAL_VIEWS)}]
+# here the slow corner sets setup and the fast one hold.
+set slice_views $::env(SLICE_VIEWS)
 define_corners slow fast
 foreach {corner code} {slow SS fast FF} {
   foreach vt {L R SL} {

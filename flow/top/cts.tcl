@@ -1,5 +1,4 @@
 set ::top_corners 1
-set ::top_route_views 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 read_db $build/3_place.odb
@@ -189,7 +188,7 @@ report_clock_latency -digits 1 > $reports/cts_latency_unbalanced.rpt
 
 # A slice's flops take the mean of the insertion delays that its slow view gives, and either the
 # trunk or the top's own tree is delayed until they land on the mean arrival of the top's registers.
-set view [open $::env(ROUTE_VIEWS)/slc_slice_slow.lib]
+set view [open $::env(SLICE_VIEWS)/slc_slice_slow.lib]
 set text [read $view]
 close $view
 foreach kind {min max} {

@@ -1,5 +1,4 @@
 set ::top_corners 1
-set ::top_route_views 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 read_db $build/4_cts.odb

@@ -2,8 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(TOP_BUILD)
 source $platform/liberty_suppressions.tcl
 
-# Up to placement the slow corner alone, with the placed slice's view. Later stages read both
-# corners and the routed slice's views (corners.tcl).
+# Up to placement the slow corner alone. Later stages read both corners (corners.tcl).
 if {![info exists ::top_corners]} {
   foreach vt {L R SL} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
