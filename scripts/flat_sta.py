@@ -9,6 +9,7 @@ from pathlib import Path
 
 project = Path(__file__).resolve().parent.parent
 corner_patterns = {"slow": re.compile(r"slow|ss|max|wc", re.I), "fast": re.compile(r"fast|ff|min|bc", re.I)}
+processes = {"slow": "SS", "fast": "FF"}
 
 parser = argparse.ArgumentParser(prog="flat_sta.py")
 parser.add_argument("--slice-netlist", default="build/slice/final.v")
@@ -34,6 +35,9 @@ arguments = parser.parse_args()
 os.chdir(project)
 modes = arguments.modes.split(",")
 corners = arguments.corners.split(",")
+for corner in corners:
+    if corner not in processes:
+        sys.exit(f"FAIL unknown corner {corner}")
 
 
 def spef_for(level, run, overrides, corner):
@@ -68,6 +72,32 @@ if arguments.no_spef or arguments.ideal_clocks:
 out = Path(arguments.out)
 out.mkdir(parents=True, exist_ok=True)
 
+# The kit's clock gates time the falling CLK to GCLK arc only when (ENA) + (!ENA * SE). With SE held at 1 in the
+# shift mode that condition is true, and this OpenSTA then drops the unconditional arc that carries the rising
+# edge, so no register behind a gate is clocked. The sessions read copies of the sequential libraries without
+# that condition, as the sign-off timing does.
+if "FLOW_HOME" not in os.environ:
+    sys.exit("FAIL FLOW_HOME is not set")
+gate_condition = 'when : "(ENA) + (!ENA * SE)";'
+kit_libraries = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
+liberty = out / "liberty"
+liberty.mkdir(exist_ok=True)
+for corner in corners:
+    for threshold in ("LVT", "RVT", "SLVT"):
+        name = f"asap7sc7p5t_SEQ_{threshold}_{processes[corner]}_nldm_220123.lib"
+        if not (kit_libraries / name).is_file():
+            sys.exit(f"FAIL cannot read {kit_libraries / name}")
+        lines = (kit_libraries / name).read_text().split("\n")
+        gates = sum("clock_gating_integrated_cell" in line for line in lines)
+        edited = 0
+        for index in range(1, len(lines)):
+            if lines[index].strip() == gate_condition and lines[index - 1].strip() == "timing_type : combinational_fall;":
+                lines[index] = ""
+                edited += 1
+        if not gates or edited != gates:
+            sys.exit(f"FAIL {kit_libraries / name}: {edited} clock gate conditions found for {gates} clock gates")
+        (liberty / name).write_text("\n".join(lines))
+
 
 def session(mode, corner):
     name = f"{mode}_{corner}"
@@ -78,7 +108,8 @@ def session(mode, corner):
                        FLAT_SDC=" ".join([arguments.sdc] + ([arguments.func_sdc] if mode == "func" else [])),
                        FLAT_TOP=arguments.top,
                        FLAT_SLICE=arguments.slice, FLAT_SLICE_NETLIST=arguments.slice_netlist,
-                       FLAT_TOP_NETLIST=arguments.top_netlist, FLAT_TOP_SPEF=parasitics[corner][0],
+                       FLAT_TOP_NETLIST=arguments.top_netlist, FLAT_LIBERTY=str(liberty),
+                       FLAT_TOP_SPEF=parasitics[corner][0],
                        FLAT_SLICE_SPEF=parasitics[corner][1], FLAT_CLOCK_TREE="0" if arguments.ideal_clocks else "1")
     with open(out / f"{name}.log", "w") as log:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/flat_sta.tcl"],
@@ -97,8 +128,8 @@ with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
 failed = []
 print(f"{'mode/corner':<12} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>11}  check_setup  (ps)")
 for name, code, figures in results:
-    keys = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "check_setup", "setup_paths", "hold_paths",
-            "done")
+    keys = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "check_setup", "accepted", "setup_paths",
+            "hold_paths", "done")
     if code != 0 or any(key not in figures for key in keys):
         reason = figures.get("error", f"exit {code}, summary incomplete")
         print(f"{name:<12} FAIL {reason} (log {out / name}.log)")
@@ -109,6 +140,9 @@ for name, code, figures in results:
     unclean = int(unclean)
     print(f"{name:<12} {values[0]:>10.2f} {values[1]:>11.2f} {values[2]:>10.2f} {values[3]:>11.2f}  "
           f"{'clean' if not unclean else f'{unclean} lines'}")
+    classes = [entry.partition("=") for entry in figures["accepted"].split()]
+    print(f"{'':<12} accepted unconstrained endpoints: "
+          + ", ".join(f"{label} {count}" for label, _, count in classes))
     for check, slack in (("setup", values[0]), ("hold", values[2])):
         if slack < 0:
             failed.append(f"{name}: {check} slack {slack:.2f} ps")

@@ -20,9 +20,11 @@ proc read_input {command path args} {
 set process [dict get {slow SS fast FF} $corner]
 set library_folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach threshold {LVT RVT SLVT} {
-  foreach {family date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SEQ 220123 .lib SIMPLE 211120 .lib.gz} {
-    read_input read_liberty $library_folder/asap7sc7p5t_${family}_${threshold}_${process}_nldm_$date$suffix
+  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_input read_liberty $library_folder/asap7sc7p5t_${family}_${threshold}_${process}_nldm_$date.lib.gz
   }
+  # clock gates without the shift-mode condition, written by flat_sta.py
+  read_input read_liberty $::env(FLAT_LIBERTY)/asap7sc7p5t_SEQ_${threshold}_${process}_nldm_220123.lib
 }
 foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64 fakeram7_256x32} {
   read_input read_liberty $library_folder/$macro.lib
@@ -84,8 +86,85 @@ set_timing_derate -late -cell_delay 1.10 $slice_typical_only
 
 # constrained endpoints
 sta::redirect_string_begin
-check_setup -verbose -no_clock -multiple_clock -unconstrained_endpoints -loops -generated_clocks -no_output_delay
+check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks -no_output_delay
 set problems [string trim [sta::redirect_string_end]]
+
+# check_setup lists every endpoint without a clocked arrival, also where a false path or a maximum delay
+# settles it. Such an endpoint is accepted in a class below only where every startpoint is one of its ports.
+set accepted_classes {}
+# The functional SDC cuts scan_in because scan_en is held low, so a chain's first register has no timed path into
+# SI. No port of the class may have a timed path in the mode.
+lappend accepted_classes scan_chain_head */SI {scan_in[*]} cut
+# In the functional mode the asynchronous resets have only a maximum delay into their synchronizers' first
+# stages. The endpoint's worst path must end on that maximum delay.
+lappend accepted_classes reset_synchronizer */u_sync/sync_stage1*/D {rst_n reg_rst_n jtag_trst_n} bounded
+# The quad_id strap has only a maximum delay into the slices' quad number registers, in both modes.
+lappend accepted_classes quad_strap */D {quad_id[*]} bounded
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [split [string trim [sta::redirect_string_end]] \n]
+set endpoints [lrange $unconstrained 1 end]
+if {[llength $unconstrained]
+    && (![regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} [lindex $unconstrained 0] -> listed]
+        || $listed != [llength $endpoints] || [llength [lsearch -all -not -regexp $endpoints {^\s+\S+$}]])} {
+  fail "unparsed check_setup -unconstrained_endpoints report: [lindex $unconstrained 0]"
+}
+set accepted_counts {}
+set cut_ports {}
+set remaining {}
+foreach line $endpoints {
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { fail "cannot find unconstrained endpoint $name" }
+  set starts {}
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    lappend starts [get_full_name $start]
+  }
+  set match ""
+  foreach {label pattern ports rule} $accepted_classes {
+    if {![string match $pattern $name] || ![llength $starts]} { continue }
+    set names {}
+    foreach port [get_ports -quiet $ports] {
+      lappend names [get_full_name $port]
+    }
+    set inside 1
+    foreach start $starts {
+      if {$start ni $names} { set inside 0 }
+    }
+    if {$inside && $rule eq "cut"} {
+      foreach start $starts {
+        if {![dict exists $cut_ports $start]} {
+          dict set cut_ports $start [expr {![llength [find_timing_paths -from [get_ports $start] -path_delay min_max]]}]
+        }
+        if {![dict get $cut_ports $start]} { set inside 0 }
+      }
+    }
+    if {$inside && $rule eq "bounded"} {
+      set worst [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $worst] || ![[lindex $worst 0] is_path_delay]} { set inside 0 }
+    }
+    if {$inside} {
+      set match $label
+      break
+    }
+  }
+  if {$match eq ""} {
+    lappend remaining $line
+  } else {
+    dict incr accepted_counts $match
+    puts "accepted $match $name"
+  }
+}
+set accepted {}
+foreach {label pattern ports rule} $accepted_classes {
+  lappend accepted "$label=[expr {[dict exists $accepted_counts $label] ? [dict get $accepted_counts $label] : 0}]"
+}
+puts $summary "accepted [join $accepted]"
+if {[llength $remaining]} {
+  append problems "\nWarning: There are [llength $remaining] unconstrained endpoints outside the accepted classes.\n"
+  append problems [join $remaining \n]
+}
 
 # An input without an input delay passes only where a maximum delay bounds every path from it, as
 # the constraints do for the asynchronous resets and the static straps.
