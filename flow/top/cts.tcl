@@ -205,13 +205,18 @@ proc slice_flop_arrival {} {
   }
   return [expr {$total / 4 + $::slice_insertion}]
 }
+# The slices' flops land 40 ps after the core's mean. Request inputs into the slices are timed from
+# the core's mean register, with no common clock path to credit, and lost 57 ps at the tree stage
+# of run top-10, where the slices' outputs into core registers kept 28 ps and the core's inputs
+# into the slices 56 ps of hold.
+set slice_lag 40.0
 set core [mean_clock_arrival clk slow]
 set slices [slice_flop_arrival]
 puts [format "slice insertion %.1f ps, slice flops %.1f ps, core clock registers %.1f ps" $slice_insertion $slices $core]
-if {$slices < $core} {
-  delay_loads [list [$trunk findITerm A]] slice_clock_delay $port_x $port_y slice_flop_arrival $core
+if {$slices < $core + $slice_lag} {
+  delay_loads [list [$trunk findITerm A]] slice_clock_delay $port_x $port_y slice_flop_arrival [expr {$core + $slice_lag}]
 } else {
-  delay_loads $tree_loads core_clock_delay $port_x $port_y {mean_clock_arrival clk slow} $slices
+  delay_loads $tree_loads core_clock_delay $port_x $port_y {mean_clock_arrival clk slow} [expr {$slices - $slice_lag}]
 }
 set core [mean_clock_arrival clk slow]
 
