@@ -26,8 +26,9 @@ bench-slice:
 early-slice: slice-place
 	$(SIGNOFF) run signoff/slc_slice.toml --early build/slice/3_place.odb
 
-early-quad: top-synth
-	$(SIGNOFF) run signoff/slc_quad.toml --early build/top/results/asap7/slc_quad/base/1_2_yosys.v
+early-quad: top-early-views
+	$(MAKE) --no-print-directory top-synth top_build=$(CURDIR)/build/top_early top_slice_views=$(CURDIR)/build/top_early/slice_views
+	$(SIGNOFF) run signoff/slc_quad.toml --early build/top_early/results/asap7/slc_quad/base/1_2_yosys.v
 
 ci: model-test bench-quad bench-slice slice-check early-slice early-quad
 

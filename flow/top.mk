@@ -3,7 +3,8 @@ top_flow := $(top_project)/flow/top
 top_common := $(top_project)/flow/common
 top_build ?= $(top_project)/build/top
 top_slice_build := $(top_project)/build/slice
-top_slice_views := $(top_slice_build)/views
+top_slice_views ?= $(top_slice_build)/views
+top_early_views := $(top_project)/build/top_early/slice_views
 top_sdc := $(top_project)/constraints/slc_quad.sdc
 top_stamps = $(top_build)/stamps
 top_logs = $(top_build)/logs/stages
@@ -36,6 +37,19 @@ endef
 
 .PHONY: top-always
 top-always:
+
+# Views of the placed slice, for the quad's early constraint check in CI, which then needs no
+# routed slice. The layout itself reads the routed slice's views.
+top_early_inputs = $(top_slice_build)/3_place.odb $(top_project)/constraints/slc_slice.sdc $(top_flow)/abstract.tcl
+$(top_early_views)/inputs.hash: $(top_early_inputs) top-always
+	@mkdir -p $(top_early_views)
+	@{ sha256sum $(top_early_inputs); echo '$(top_tools)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top early views: inputs changed"; fi
+$(top_early_views)/slc_slice.lef $(top_early_views)/slc_slice_slow.lib &: $(top_early_views)/inputs.hash
+	@mkdir -p $(top_logs)
+	@SLICE_DB=$(top_slice_build)/3_place.odb SLICE_SDC=$(top_project)/constraints/slc_slice.sdc \
+	  SLICE_VIEWS=$(top_early_views) openroad -no_init -exit $(top_flow)/abstract.tcl > $(top_logs)/early_views.log 2>&1 \
+	  || { tail -n 40 $(top_logs)/early_views.log; echo "top early views failed, log in $(top_logs)/early_views.log"; exit 1; }
 
 # synthesis
 $(eval $(call top_stamp,synth,$(top_rtl) $(top_sdc) $(top_flow)/config.mk $(top_slice_views)/slc_slice.lef $(top_slice_views)/slc_slice_slow.lib))
@@ -73,12 +87,8 @@ top_slice_lib = $(top_slice_views)/slc_slice_slow.lib $(top_slice_views)/slc_sli
 $(eval $(call top_stage,cts,$(top_build)/3_place.odb,$(top_build)/4_cts.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_slice_lib)))
 $(eval $(call top_stage,groute,$(top_build)/4_cts.odb,$(top_build)/5_1_groute.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_slice_lib)))
 $(eval $(call top_stage,droute,$(top_build)/5_1_groute.odb,$(top_build)/5_2_droute.odb,))
-$(eval $(call top_stage,final,$(top_build)/5_2_droute.odb,$(top_build)/final.odb,))
-
-# ECO on the extracted parasitics: clock slew, electrical, setup and
-# hold, then an incremental route. Not yet part of the chain to the final database: its detailed
-# route stopped with DRT-1231 in its third iteration.
-$(eval $(call top_stage,eco,$(top_build)/5_2_droute.odb,$(top_build)/5_3_eco.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_slice_lib)))
+$(eval $(call top_stage,eco,$(top_build)/5_2_droute.odb,$(top_build)/5_3_eco.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_common)/hold_swap.tcl $(top_slice_lib)))
+$(eval $(call top_stage,final,$(top_build)/5_3_eco.odb,$(top_build)/final.odb,))
 
 # scan chain records of the whole quad
 $(eval $(call top_stamp,chains,$(top_build)/scan_chains_top.json $(top_slice_build)/scan_chains.json $(top_flow)/chains.py))
@@ -108,8 +118,9 @@ $(eval $(call top_stamp,bumps,$(top_build)/2_5_pdn.odb $(top_flow)/bumps.py))
 $(top_build)/bumps.toml: $(top_stamps)/bumps.hash
 	openroad -python -exit $(top_flow)/bumps.py $(top_build)/2_5_pdn.odb $@
 
-.PHONY: top-synth top-floorplan top-macros top-pins top-taps top-pdn top-scan top-place top-report \
+.PHONY: top-early-views top-synth top-floorplan top-macros top-pins top-taps top-pdn top-scan top-place top-report \
   top-image top-bumps top-cts top-groute top-droute top-eco top-final top-gds top-chains
+top-early-views: $(top_early_views)/slc_slice.lef $(top_early_views)/slc_slice_slow.lib
 top-synth: $(top_synthesized)
 top-floorplan: $(top_build)/2_1_floorplan.odb
 top-macros: $(top_build)/2_2_macros.odb
