@@ -316,3 +316,174 @@ top's own 27,531 cells and 10.35% of the quad's 150,271. The IR script reads
 1.87% (VDD) and 2.30% (VSS) at the swapped phase, against 2.25%; at the
 nominal phase and 1.0 times it reads 1.50% where sign-off reads 1.53%. ``ir/top9_vdd.png`` and ``ir/top9_vss.png`` are the maps of this
 run on the same scale as the first ones (red at 1.8%).
+
+Slice hold ECO and run slice-11
+-------------------------------
+
+The four hold misses of slice-10 are short paths with no cell to spare: three
+scan paths from a tracker output register's QN straight into a neighbour's SI,
+across two branches of the tree (the launch clock 40 ps ahead of the capture
+at FF), and one request input through its input buffer. An incremental route
+of hold buffers did not converge on this block (the first iteration of a
+three-buffer ECO found 269 violations, 248 of them M1 and M2 spacing, and two
+more iterations of 20 minutes left 248). The ECO stage now swaps a cell on
+such a path to the next slower flavour of the same cell. LVT, RVT and SLVT
+cells share footprint and pins in the kit's LEF and differ only in their
+implant layers, so the routed wires stay as they are. The stage's log on
+slice-10's routed database::
+
+  u_tracker.pick_q[5]$_DFFE_PP_/SI: u_tracker.miss_payload[43]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold -6.9 to 3.7 ps, setup through it 332.5 ps
+  u_tracker.miss_valid$_SDFFE_PN0P_/SI: u_tracker.miss_payload[64]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold -6.0 to 4.2 ps, setup through it 334.0 ps
+  u_port.head_opcode[3]$_DFF_P_/D: input89 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, hold -2.4 to 2.8 ps, setup through it 99.6 ps
+  cells swapped: 5
+
+The whole sign-off run on the result (run slice-11, ``signoff run --record``)
+passes::
+
+  SIGNOFF PASS slc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-10
+     - slice-11
+   * - hold WNS, SS / TT / FF
+     - -1.5 / +1.2 / -6.9 ps
+     - +9.5 / +9.3 / +3.4 ps
+   * - setup WNS, SS / TT / FF
+     - +27.6 / +126.8 / +177.9 ps
+     - unchanged
+   * - power under the virus
+     - 57.2 mW
+     - 57.2 mW
+
+Slice views at every stage of the top (top-10)
+----------------------------------------------
+
+Sign-off compares the slice abstract inside the top's layout with the routed
+slice's. The top had been placed and routed with the abstract of the placed
+slice, and the two differ: ``write_abstract_lef -bloat_occupied_layers`` covers
+every shape on a layer, and the routed slice has pin wires from x = 1.093 um,
+where its cells start at 2.16 um. The global-route views had also given the
+tree 17 to 33 ps more slice insertion than the routed slice has. From run
+top-10 on, every stage of the top reads the routed slice's views; only CI's
+early constraint check synthesizes the quad against views of the placed slice.
+Run top-10 is the RTL of commit ``096973b`` on the flow of commit
+``474b5ae``, with the tree stage's electrical repair back to its plain form
+(commit ``b69d54c``). Its tree stage, with placement parasitics::
+
+  slice insertion 268.1 ps, slice flops 610.0 ps, core clock registers 353.3 ps
+  235 port registers, mean clock arrival 659.4 ps
+
+Sign-off of slack, clocks, electrical rules, macros and LVS on the routed
+database (``--only``, after the ECO stage's threshold-voltage swaps): the
+macro check and LVS pass, with no short. Port register skew fell from 200.5 to
+78.8 ps. Setup at SS is -187.7 ps on 388 endpoints, from the configuration
+registers into slice 3, and hold -152.1 ps at FF on 292 endpoints, from the
+register clock's ``u_registers.way_mask`` into ``u_config.cfg_mask_ways``.
+
+The worst hold path shows the cause. The core register tree's root buffers
+(``clkbuf_regs_0_clk``, ``clkbuf_0_clk_regs``, ``wire6283``, ``wire6282``) stand
+in the 8 um channel between slices 0 and 1 at mid-height, where the tree
+builder's centre of its sinks fell on slice 0 and legalization moved them. Their
+nets to the west block must route round slice 0 through the south strip::
+
+  net delaybuf_24_clk   294.7 um   39.4 fF   wire6283   0.1418 ns   (22.2 fF, 47 ps estimated)
+  net net6282           258.3 um   50.8 fF   wire6281   0.1429 ns   (23.4 fF, 53 ps estimated)
+
+So every core register behind that root is clocked some 190 ps later than the
+tree stage estimated, while the register clock, built of delay buffers and
+short wires, arrives as estimated.
+
+Slice clock lag (top-11)
+------------------------
+
+At the tree stage of top-10 the request inputs into the slices missed setup by
+57 ps. They are timed from the core's mean register, and an input delay with a
+reference pin gets no common-path credit, so the derates take some 65 ps out
+of them. The slices' outputs into core registers kept 28 ps and the core's
+inputs into the slices 56 ps of hold, so the tree stage now sets the slices'
+flops 40 ps after the core's mean (commit ``7714cab``). A trunk that splits in
+two and two again was tried first: it balanced the four slice pins to 0.9 ps
+with no delay buffers but gave 362 ps at every pin, 16 ps more than the chain of
+taps with delay buffers, and was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, placement parasitics, SS
+     - top-10
+     - top-11
+   * - request inputs into the slices, worst setup
+     - -57.1 ps
+     - -39.7 ps
+   * - ``mem_ready`` into the miss arbiter, worst setup
+     - -46.7 ps
+     - -42.4 ps
+   * - slice outputs into core registers, worst setup
+     - +28.3 ps
+     - +21.2 ps
+   * - core into slice inputs, worst hold at FF
+     - +60.9 ps
+     - +43.0 ps
+
+Run top-11's tree, global and detailed routing, ECO and final stages ran by
+hand in a scratch folder with the scripts of commit ``3bf9099``, on top-10's
+placed database (global routing without overflow, detailed routing 66 minutes
+with 0 violations, 394 cells swapped by the ECO). It carries the same root
+buffers in the channel, so after routing it misses in the same way as top-10,
+by less.
+
+The project's own scripts on run top-11's netlists: the scan shift simulation
+passes on all 40 chains (725 s), once the quad's chain file was rebuilt from
+top-10's placement (a first attempt read the file of top-9's placement, and
+the top's own eight chains failed from their first register); the four-state
+reset check passes; the SLVT share is 1.27% of the top's own 27,240 cells and
+10.22% of the quad's 149,980. Flat timing (``scripts/flat_sta.py``, with its
+constraint check now clean in both modes) reads setup -168.6 ps at SS, where
+sign-off with the slice's views reads -106.7 ps, and hold -127.9 ps at FF, as
+sign-off does.
+
+Clock buffers out of the channels (top-12, a trial)
+---------------------------------------------------
+
+Run top-12 is top-11 with one change to the tree stage, tried in a scratch
+copy and not in the flow: after ``repair_clock_nets``, every clock buffer east
+of the west block and north of the south strip (57 of them) moved to the
+nearer of the two, and the tree was then legalized and balanced as before.
+Global routing's hold estimate went from -212.3 to -50.6 ps, and detailed
+routing ended with 0 violations (67 minutes). Sign-off of slack, clocks and
+electrical rules (``--only``) on its routed database, after the ECO's 161
+swaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-11
+     - top-12
+   * - setup at SS, worst and endpoints
+     - -106.7 ps, 223
+     - -104.5 ps, 174 (worst now ``u_slice0/miss_valid`` into the spare queue's clock gate)
+   * - output setup at SS
+     - -52.4 ps, 5 outputs
+     - -314.9 ps, 20 outputs (``mem_payload``)
+   * - hold at FF, worst and endpoints
+     - -127.9 ps, 203
+     - -27.2 ps, 73
+   * - output hold at FF
+     - -14.4 ps
+     - passes
+   * - shift-mode hold at SS
+     - -45.1 ps (``reg_rst_n``)
+     - -91.2 ps (``rst_n`` into its synchronizer)
+   * - signal slew over 320 ps at SS
+     - 9 pins, worst 679 ps
+     - 36 pins, worst 796 ps
+
+The move takes most of the hold miss away, but the memory outputs, which leave
+the miss arbiter in the middle of the south strip for the east edge, now miss
+setup by 315 ps, and more nets exceed the slew limit. The change is kept out of
+the flow until the tree and the electrical repair after routing are reworked
+together.

@@ -203,11 +203,51 @@ count of violations left.
      - 0
      - 3,375.7
      - 27,531
+   * - slice-11
+     - slice
+     - hold ECO, GDS, sign-off
+     - +27.6 (sign-off, SS)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - 0
+     - 4,201.9
+     - 30,685
+   * - top-10
+     - top
+     - routed, GDS, sign-off of slack, clocks, electrical, macros, LVS
+     - -187.7 (sign-off, SS)
+     - -10,110
+     - -152.1 (sign-off, FF)
+     - 0
+     - 0
+     -
+     -
+   * - top-11
+     - top
+     - routed, GDS, sign-off
+     - -106.7 (sign-off, SS)
+     - -4,960
+     - -127.9 (sign-off, FF)
+     - 0
+     - 0
+     - 3,286.7
+     - 27,240
+   * - top-12
+     - top
+     - trial: routed, sign-off of slack, clocks, electrical
+     - -104.5 (sign-off, SS)
+     - -4,273
+     - -27.2 (sign-off, FF)
+     - 0
+     - 0
+     -
+     -
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
-(top-3 to top-8) and `closure.rst`_ (slice-10 and top-9, the top grid study
-and the ECO trials).
+(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-11 and top-9 to top-12,
+the top grid study and the ECO trials).
 
 .. _slice_place.rst: slice_place.rst
 .. _top_place.rst: top_place.rst

@@ -1,4 +1,19 @@
 name,figure,value
+slc_quad,bench_hit_latency_cycles,5
+slc_quad,bench_lookups_per_kcycle,3591
+slc_quad,cell_area_um2,3286.71
+slc_quad,core_area_um2,111883
+slc_quad,die_area_um2,113421
+slc_quad,excepted_endpoints,181
+slc_quad,exceptions,16
+slc_quad,hold_slack_ns,-0.127935
+slc_quad,max_delays_ns,11
+slc_quad,period_ns,1
+slc_quad,power_mw,244.378
+slc_quad,setup_slack_ns,-0.106645
+slc_quad,synth_cells,24190
+slc_quad,timed_endpoints,11509
+slc_quad,wire_length_um,272989
 slc_slice,bench_hit_latency_cycles,5
 slc_slice,bench_lookups_per_kcycle,3591
 slc_slice,cell_area_um2,4201.88
