@@ -487,3 +487,9 @@ the miss arbiter in the middle of the south strip for the east edge, now miss
 setup by 315 ps, and more nets exceed the slew limit. The change is kept out of
 the flow until the tree and the electrical repair after routing are reworked
 together.
+
+The IR phase script on run top-11 (``--odb`` of its layout, the power of its
+whole run) reads 1.87% on both rails at the nominal phase and 1.87% (VDD) and
+1.86% (VSS) at the swapped phase, at 1.25 times the virus power, all within
+2.25%. On run top-9 it read 2.30% for the swapped VSS with the same grid; the
+cause of that change has not been looked into.
