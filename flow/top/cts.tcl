@@ -32,6 +32,105 @@ foreach inst [macros_of slc_slice] {
   $iterm disconnect
 }
 
+# The top's registers stand in an L: the west block and the south strip. The slices leave only M7
+# above them, which runs north and south, so a net from the west block to a point beside a slice
+# routes down to the south strip and back. A tree over the whole L put its upper branch points in
+# the channels between slices (the centre of its sinks fell on slice 0): in run top-11 their nets
+# took three times their estimated length, and the core's registers were clocked about 190 ps
+# later than balanced. Each clock port's loads are therefore split between the two arms, each arm
+# gets a root buffer at the centre of its loads, and the tree builder works inside each arm's
+# rectangle. The arms are balanced after the tree.
+set slice_box [[lindex [macros_of slc_slice] 0] getBBox]
+set west_edge [$slice_box xMin]
+set south_edge [$slice_box yMin]
+set core_box [$block getCoreArea]
+set arm_registers [dict create]
+
+proc registers_behind {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    return [list $inst]
+  }
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  set found {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      lappend found {*}[registers_behind $load]
+    }
+  }
+  return $found
+}
+
+proc split_arms {port} {
+  global block west_edge south_edge core_box arm_registers
+  set net [[$block findBTerm $port] getNet]
+  set arms [dict create west {} south {}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $west_edge} {
+      set arm west
+    } elseif {$y < $south_edge + [ord::microns_to_dbu 20.0]} {
+      set arm south
+    } else {
+      set arm [expr {$x - $west_edge < $y - $south_edge ? "west" : "south"}]
+      puts [format "%s: [%s] at %.1f %.1f um joins the %s arm" $port [[$iterm getInst] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $arm]
+    }
+    dict lappend arms $arm $iterm
+  }
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  foreach arm {west south} {
+    set loads [dict get $arms $arm]
+    if {![llength $loads]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set registers {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      lappend registers {*}[registers_behind $iterm]
+    }
+    set x [expr {int($sum_x / [llength $loads])}]
+    set y [expr {int($sum_y / [llength $loads])}]
+    if {$arm eq "west"} {
+      set x [expr {min($x, $west_edge - 2 * [$master getWidth])}]
+    } else {
+      set y [expr {min($y, $south_edge - 2 * [$master getHeight])}]
+    }
+    set buffer [odb::dbInst_create $block $master ${port}_${arm}_arm]
+    set arm_net [odb::dbNet_create $block ${port}_${arm}_arm_net]
+    $arm_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $arm_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $arm_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set arm_registers $port $arm $registers
+    puts [format "%s %s arm: %d loads, %d registers, root at %.1f %.1f um" $port $arm [llength $loads] \
+      [llength $registers] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+split_arms clk
+split_arms reg_clk
+detailed_placement
+
 # Levels are balanced across the clock gates, which otherwise drive their registers two or three
 # levels above the ungated ones.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -54,6 +153,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^clknet_(?:[0-9]+_[0-9]+__leaf_|leaf_[0-9]+_|[0-9]+_)(.+)_regs$} [$output getName] -> tree]} {
     continue
   }
+  # an arm's tree belongs to its port's clock
+  regsub {_(west|south)_arm_net$} $tree {} tree
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm SI] ne "NULL"} {
       lappend leaves [list {*}[$inst getLocation] $output $tree]
@@ -186,6 +287,37 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/cts_latency_unbalanced.rpt
 
+proc mean_arrival {registers} {
+  set total 0.0
+  foreach inst $registers {
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+# Each clock's two arms are brought to one mean arrival at their registers, by buffers ahead of
+# the earlier arm's root.
+foreach port {clk reg_clk} {
+  if {![dict exists $arm_registers $port west] || ![dict exists $arm_registers $port south]} {
+    continue
+  }
+  set means [dict create]
+  foreach arm {west south} {
+    if {[$block findInst ${port}_${arm}_arm] eq "NULL"} {
+      utl::error FLW 912 "the tree builder removed the root buffer of the $arm arm of $port"
+    }
+    dict set means $arm [mean_arrival [dict get $arm_registers $port $arm]]
+  }
+  puts [format "%s: west arm %.1f ps, south arm %.1f ps" $port [dict get $means west] [dict get $means south]]
+  set early [expr {[dict get $means west] < [dict get $means south] ? "west" : "south"}]
+  set late [expr {$early eq "west" ? "south" : "west"}]
+  set root [$block findInst ${port}_${early}_arm]
+  lassign [$root getLocation] x y
+  delay_loads [list [$root findITerm A]] ${port}_${early}_arm_delay $x $y \
+    [list mean_arrival [dict get $arm_registers $port $early]] [expr {[dict get $means $late] + 6}]
+}
+estimate_parasitics -placement
+
 # A slice's flops take the mean of the insertion delays that its slow view gives, and either the
 # trunk or the top's own tree is delayed until they land on the mean arrival of the top's registers.
 set view [open $::env(SLICE_VIEWS)/slc_slice_slow.lib]
@@ -251,14 +383,6 @@ proc gated_registers {gate} {
   return $registers
 }
 
-proc mean_arrival {registers} {
-  set total 0.0
-  foreach inst $registers {
-    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $registers]}]
-}
-
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {![regexp {rst_n$|^scan_|^test_mode$} [get_full_name $port]]} {
@@ -315,6 +439,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15
+puts "cells moved out of the channels: [move_out_of_channels]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -16,9 +16,25 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair after global routing is left out at the top: the setup repair resized 3,561 cells without
-# moving the worst slack (-425 ps into u_slice0/req_valid), and the incremental route after it
-# stopped with GRT-0232. The tree stage's repair stands until the clock tree is rebuilt.
+# Electrical and timing repair with global-route parasitics, then an incremental route. In the trial
+# of run top-13, the tree stage's hold repair, on placement parasitics, left the counter SRAMs'
+# inputs 30 ps short at FF once the SRAM clock wires were routed, and the routed ECO only swaps
+# threshold voltages. Setup repair holds scan_en and test_mode at their functional values and keeps
+# the buffers already in place, and hold repair leaves them free so that shift paths are repaired
+# too.
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 12
+puts "cells moved out of the channels: [move_out_of_channels]"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_incremental.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 global_connect
 check_antennas -report_file $reports/groute_antenna.rpt
 

@@ -17,6 +17,11 @@ puts "port tie cells added: [split_port_ties]"
 # estimate counts as overflow although global routing finds none, so
 # placement is timing driven alone.
 global_placement -timing_driven -density 0.6
+# Since M7 runs north and south, a cell halfway up a channel between slices reaches the west
+# block only round a slice. In run top-11 the placer left single gates and buffers there, and
+# their nets routed round the slices (679 ps of slew on u_bist/_45_/A). They move out
+# (move_out_of_channels in load.tcl).
+puts "cells moved out of the channels: [move_out_of_channels]"
 
 # scan chains by location
 set chains [concat [stitch clk 32 6] [stitch reg_clk 38 2]]
@@ -42,6 +47,7 @@ repair_design
 # and scan muxes are held at their functional values for setup repair.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_last_gasp
+puts "cells moved out of the channels: [move_out_of_channels]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
