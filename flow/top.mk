@@ -87,7 +87,7 @@ top_slice_lib = $(top_slice_views)/slc_slice_slow.lib $(top_slice_views)/slc_sli
 $(eval $(call top_stage,cts,$(top_build)/3_place.odb,$(top_build)/4_cts.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_slice_lib)))
 $(eval $(call top_stage,groute,$(top_build)/4_cts.odb,$(top_build)/5_1_groute.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_slice_lib)))
 $(eval $(call top_stage,droute,$(top_build)/5_1_groute.odb,$(top_build)/5_2_droute.odb,))
-$(eval $(call top_stage,eco,$(top_build)/5_2_droute.odb,$(top_build)/5_3_eco.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_common)/hold_swap.tcl $(top_slice_lib)))
+$(eval $(call top_stage,eco,$(top_build)/5_2_droute.odb,$(top_build)/5_3_eco.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_common)/hold_swap.tcl $(top_common)/setup_swap.tcl $(top_slice_lib)))
 $(eval $(call top_stage,final,$(top_build)/5_3_eco.odb,$(top_build)/final.odb,))
 
 # scan chain records of the whole quad

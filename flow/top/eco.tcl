@@ -2,9 +2,10 @@ set ::top_corners 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../common/hold_swap.tcl
+source [file dirname [info script]]/../common/setup_swap.tcl
 
-# Hold ECO by threshold-voltage swaps, which need no routing. The earlier ECO with buffers and an
-# incremental detailed route stopped with DRT-1231 on this block.
+# Hold and setup ECO by threshold-voltage swaps, which need no routing. The earlier ECO with
+# buffers and an incremental detailed route stopped with DRT-1231 on this block.
 read_db $build/5_2_droute.odb
 set ::clock_tree_built 1
 read_constraints
@@ -27,6 +28,10 @@ set hold_target 5.0
 set setup_keep 10.0
 report_worst_slack -min -digits 1
 swap_for_hold $hold_target $setup_keep
+
+# Setup ECO by swaps to the next faster flavour, after the hold swaps, which it may not undo.
+set setup_target 5.0
+swap_for_setup $setup_target $hold_target
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 1
