@@ -493,3 +493,146 @@ whole run) reads 1.87% on both rails at the nominal phase and 1.87% (VDD) and
 1.86% (VSS) at the swapped phase, at 1.25 times the virus power, all within
 2.25%. On run top-9 it read 2.30% for the swapped VSS with the same grid; the
 cause of that change has not been looked into.
+
+Clock arms and clean channels (runs slice-12 and top-13)
+--------------------------------------------------------
+
+Run top-11's setup and hold misses came from the core register tree's upper
+branch points, which the tree builder put in the channels between slices (the
+centre of the tree's sinks fell on slice 0). The tree stage now splits each
+clock port's loads into two arms, the west block and the south strip, gives
+each arm a root buffer at the centre of its loads, clamped inside the arm, and
+lets the tree builder work inside each arm. The arms are then brought to one
+mean arrival at their registers by delay buffers ahead of the earlier arm's
+root. Run top-13's tree stage::
+
+  [INFO CTS-0011]  Clock net "clk_south_arm_net_regs" for registers has 501 sinks.
+  [INFO CTS-0011]  Clock net "clk_west_arm_net_regs" for registers has 82 sinks.
+  clk: west arm 384.1 ps, south arm 396.8 ps
+  clk_west_arm_delay: arrival 411.6 ps, target 402.8 ps
+  reg_clk: west arm 262.5 ps, south arm 257.0 ps
+
+A first trial ran the new tree stage on run top-11's placed database in a
+scratch folder. At global route, before any repair there, it read (functional
+mode, one corner a session, as sign-off times: setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, functional mode
+     - top-11
+     - trial of top-13
+   * - setup WNS, TNS, endpoints
+     - -66.4 ps, -1,312.8 ps, 59
+     - -35.7 ps, -246.7 ps, 18
+   * - hold WNS
+     - -49.0 ps
+     - -30.0 ps (74 endpoints)
+
+The trial's worst hold misses were at the inputs of the stack-distance
+counter SRAMs, whose clock pins hang on leaves 30 and 53 um away, and the tree
+stage's hold repair had run on placement parasitics. The global-route stage
+therefore now repairs electrical rules, setup (with ``scan_en`` and
+``test_mode`` held low) and hold on global-route parasitics, followed by an
+incremental route. The trial also showed single gates and buffers left halfway
+up the channels between slices, whose nets route round a slice (the 679 ps slew
+of run top-11 was one of them). Placement blockages over the channels failed:
+present during global placement, the placer diverged (GPL-0305); added after
+it, they covered the fixed tap and end cells of the channels' rows (DPL-0004).
+The placement, tree and global-route stages now move every movable cell whose
+centre lies in a channel, above the first 6.48 um that hold the buffers of the
+slices' south pins, to the channel's nearer end before legalization (16 and 1
+cells in run top-13's placement, 8 in its tree stage, 3 at global route). The
+top's ECO stage now also swaps cells on setup-failing paths to the next faster
+flavour, after the hold swaps (``flow/common/setup_swap.tcl``).
+
+Both levels were then rebuilt by ``make`` from an empty build folder with the
+flow of commit ``a8e546e`` (``make slice-views slice-gds``, then ``make
+top-gds top-bumps``), and each was signed off with ``signoff run --record``.
+The slice's detailed route took 57 minutes on eight threads and ended with no
+violations; its ECO swapped two cells. The top's global route had no overflow,
+its repair there added 43 hold buffers, detailed routing took 43 minutes with
+9,487, 1,383, 1,017, 21 and then no violations, and its ECO swapped 5 cells for
+hold and 9 for setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - top-11
+     - top-13
+   * - setup at SS / TT / FF, functional mode
+     - -106.7 / +49.2 / +82.7 ps
+     - +0.4 / +78.6 / +120.0 ps
+   * - hold at SS / TT / FF, functional mode
+     - -43.3 / -96.3 / -127.9 ps
+     - +24.6 / +16.7 / +4.9 ps
+   * - hold at SS / TT / FF, shift mode
+     - -45.1 ps at SS
+     - -46.8 / -36.2 / -29.4 ps, one endpoint (``reg_rst_n``)
+   * - output setup at SS, output hold at FF
+     - -52.4 ps, -14.4 ps
+     - +5.3 ps, +36.4 ps
+   * - port register skew, ``clk``, SS
+     - 69.4 ps
+     - 69.8 ps (15 of 229 port registers over 50 ps)
+   * - clock slew at TT
+     - 63.5 ps on 9 pins
+     - 67.3 ps on 17 pins
+   * - signal slew at SS
+     - 679 ps on 9 pins
+     - 353.6 ps on 18 pins
+   * - power under the virus, IR drop VDD / VSS
+     - 244.4 mW, 1.517% / 1.533%
+     - 244.1 mW, 1.516% / 1.534%
+
+The shift-mode hold miss is a constraint gap, not a tree fault: the
+constraints give ``rst_n`` and ``reg_rst_n`` input delays only in shift mode,
+and the flow and its ECO read the flow mode, so nothing repairs that path. The
+remaining signal slew misses are loads of one net each (47 loads of one BUFx5
+in the register file) whose routed wires exceed the limit; the top has no
+electrical repair after routing. Global-route parasitics read the two arms of
+``clk`` 48 ps apart at SS (south 487.1 ps, west 535.1 ps, mean arrival at the
+registers), where the tree stage had balanced them on placement parasitics,
+and the two counter SRAMs' clock pins 45 to 59 ps after the west arm's mean.
+
+The whole quad run is SIGNOFF FAIL with 26 checks passing, DRC and LVS among
+them. Besides the open items it failed two checks of its own making: three
+pending rows under which nothing failed any more (setup, output setup and
+output hold, now removed), and the levels check, since the slice's run had
+failed before its two new misses were listed. The slice, rebuilt from a clean
+checkout (run slice-12), routes differently from slice-10 and misses two
+electrical limits that slice-11 met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-11
+     - slice-12
+   * - setup at SS / TT / FF
+     - +27.6 / +126.8 / +177.9 ps
+     - +9.5 / +140.9 / +192.5 ps
+   * - hold at SS / TT / FF
+     - +9.5 / +9.3 / +3.4 ps
+     - +26.7 / +18.4 / +4.3 ps
+   * - clock slew at TT
+     - 56.9 ps
+     - 61.7 ps on 1 of 3,997 pins
+   * - signal slew at FF
+     - passes
+     - 342.9 ps on 20 pins, all loads of one net of 52 (its driver's output 92 ps)
+   * - IR drop VDD / VSS, power
+     - 0.587% / 0.594%, 57.2 mW
+     - 0.587% / 0.594%, 57.2 mW
+
+The project's own scripts on runs slice-12 and top-13: the scan shift
+simulation passes on the slice's 8 chains (67 s) and on the quad's 40 (376 s);
+the four-state reset check passes on RTL and with both routed netlists; the
+SLVT share is 12.25% of the slice's 30,754 cells, 1.71% of the top's own
+26,816 and 10.36% of the quad's 149,832. Flat timing reads setup -20.5 ps at
+SS, on ``req3_payload[40]`` into slice 3's request-ready register, where
+sign-off with the slice's views reads +0.4 ps at worst; hold +20.8 ps at SS and
++0.9 ps at FF in the functional mode, and -46.8 ps at SS in shift mode
+(``reg_rst_n``, as in sign-off). The IR phase script reads 1.87% at both phases
+on both rails (1.89% for the swapped VSS) at 1.25 times the virus power.

@@ -243,10 +243,30 @@ count of violations left.
      - 0
      -
      -
+   * - slice-12
+     - slice
+     - rebuilt from a clean checkout, routed, GDS, sign-off
+     - +9.5 (sign-off, SS)
+     - 0
+     - +4.3 (sign-off, FF)
+     - 0
+     - 0
+     - 4,206.8
+     - 30,754
+   * - top-13
+     - top
+     - routed, GDS, sign-off
+     - +0.4 (sign-off, SS)
+     - 0
+     - -46.8 (sign-off, shift mode, SS); functional +4.9 (FF)
+     - 0
+     - 0
+     - 3,263.2
+     - 26,816
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
-(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-11 and top-9 to top-12,
+(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-12 and top-9 to top-13,
 the top grid study and the ECO trials).
 
 .. _slice_place.rst: slice_place.rst

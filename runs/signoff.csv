@@ -1,31 +1,31 @@
 name,figure,value
 slc_quad,bench_hit_latency_cycles,5
 slc_quad,bench_lookups_per_kcycle,3591
-slc_quad,cell_area_um2,3286.71
+slc_quad,cell_area_um2,3263.22
 slc_quad,core_area_um2,111883
 slc_quad,die_area_um2,113421
 slc_quad,excepted_endpoints,181
 slc_quad,exceptions,16
-slc_quad,hold_slack_ns,-0.127935
+slc_quad,hold_slack_ns,-0.046838
 slc_quad,max_delays_ns,11
 slc_quad,period_ns,1
-slc_quad,power_mw,244.378
-slc_quad,setup_slack_ns,-0.106645
+slc_quad,power_mw,244.106
+slc_quad,setup_slack_ns,0.00036
 slc_quad,synth_cells,24190
 slc_quad,timed_endpoints,11509
-slc_quad,wire_length_um,272989
+slc_quad,wire_length_um,269951
 slc_slice,bench_hit_latency_cycles,5
 slc_slice,bench_lookups_per_kcycle,3591
-slc_slice,cell_area_um2,4201.88
+slc_slice,cell_area_um2,4206.75
 slc_slice,core_area_um2,20067.9
 slc_slice,die_area_um2,21385.9
 slc_slice,excepted_endpoints,20
 slc_slice,exceptions,3
-slc_slice,hold_slack_ns,0.003393
+slc_slice,hold_slack_ns,0.004298
 slc_slice,max_delays_ns,1
 slc_slice,period_ns,1
-slc_slice,power_mw,57.1916
-slc_slice,setup_slack_ns,0.027575
+slc_slice,power_mw,57.2093
+slc_slice,setup_slack_ns,0.009546
 slc_slice,synth_cells,25847
 slc_slice,timed_endpoints,18196
-slc_slice,wire_length_um,253931
+slc_slice,wire_length_um,254138
