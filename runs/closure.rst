@@ -602,7 +602,14 @@ pending rows under which nothing failed any more (setup, output setup and
 output hold, now removed), and the levels check, since the slice's run had
 failed before its two new misses were listed. The slice, rebuilt from a clean
 checkout (run slice-12), routes differently from slice-10 and misses two
-electrical limits that slice-11 met:
+electrical limits that slice-11 met. With its two misses listed, the slice's
+whole run was repeated and reads::
+
+  SIGNOFF OPEN slc_slice (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the quad's slack and levels checks, run alone with the pending rows as they
+now stand (``--only slack,levels``), read both as open rather than failed. The
+slice's figures:
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,10 @@ clock slew on 17 pins and signal slew on the loads of one net. Every miss
 stands in `signoff/pending` with its figure. The quad's whole run reads
 SIGNOFF FAIL: it also failed on three pending rows that no longer matched a miss
 (removed since) and on the levels check, since the slice's run had failed
-before its two misses were listed (see Open).
+before its two misses were listed. With the rows as they stand now, the slice's
+whole run reads SIGNOFF OPEN with 27 checks passing, and a run of the quad's
+slack and levels checks alone (`--only`) reads both as open rather than failed
+(see Open).
 
 ## Targets and results
 
@@ -103,7 +106,8 @@ Open (each miss with its figure in `signoff/pending`):
   FF: the window at the slices' request inputs is narrow.
 - The quad's whole run reads FAIL rather than OPEN: three pending rows under
   which nothing failed any more (removed since), and the levels check, which
-  read the slice's run from before its misses were listed.
+  read the slice's run from before its misses were listed. The quad's whole run
+  has not been repeated with the rows as they stand.
 - The ECO stages swap threshold-voltage flavours only, a few picoseconds a
   cell. An incremental route of repair buffers did not converge on either
   level.
