@@ -643,3 +643,45 @@ sign-off with the slice's views reads +0.4 ps at worst; hold +20.8 ps at SS and
 +0.9 ps at FF in the functional mode, and -46.8 ps at SS in shift mode
 (``reg_rst_n``, as in sign-off). The IR phase script reads 1.87% at both phases
 on both rails (1.89% for the swapped VSS) at 1.25 times the virus power.
+
+Reset hold budget in the flow mode (top-14, a trial)
+----------------------------------------------------
+
+Run top-14 is top-13 with one change to the constraints, tried in a scratch
+copy and not in the flow: in the flow mode, which the flow's repairs and its
+ECO read, ``rst_n`` and ``reg_rst_n`` carry shift mode's input delays of 0 ps
+(their hold budgets) in place of the false hold paths that the functional mode
+keeps. The change reaches every stage of the top, so the quad was rebuilt from
+synthesis on slice-12's views and routed (0 violations, 44 minutes), and its
+slack, clocks and electrical checks were run alone (``--only``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - top-13
+     - top-14 (trial)
+   * - hold at SS / TT / FF, shift mode
+     - -46.8 / -36.2 / -29.4 ps
+     - +25.2 / +13.5 / +5.5 ps
+   * - setup at SS, functional mode
+     - +0.4 ps
+     - -46.7 ps, 171 endpoints (``mem_ready`` into the miss arbiter's spare queue)
+   * - output setup at SS
+     - +5.3 ps
+     - -11.2 ps (``scan_out[30]``)
+   * - port register skew, ``clk``, SS
+     - 69.8 ps
+     - passes
+   * - clock slew at TT
+     - 67.3 ps on 17 pins
+     - 100.7 ps on 23 pins (``u_registers/response_toggle``)
+   * - signal slew at SS
+     - 353.6 ps on 18 pins
+     - 340.7 ps on 1 pin (``scan_out_35_buffer/A``)
+
+The reset paths now meet hold, but the new placement left ``mem_ready`` into
+the spare queue 47 ps short at SS, where top-13 met it by 0.4 ps: that input
+has 450 ps inside the cycle, and its route from the east edge to the arbiter in
+the middle of the south strip takes about 200 ps. The change is kept out of the
+flow until that path has margin in any placement.

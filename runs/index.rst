@@ -263,10 +263,20 @@ count of violations left.
      - 0
      - 3,263.2
      - 26,816
+   * - top-14
+     - top
+     - trial: routed, sign-off of slack, clocks, electrical
+     - -46.7 (sign-off, SS)
+     - -3,877
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0
+     -
+     -
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
-(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-12 and top-9 to top-13,
+(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-12 and top-9 to top-14,
 the top grid study and the ECO trials).
 
 .. _slice_place.rst: slice_place.rst

@@ -95,6 +95,13 @@ Open (each miss with its figure in `signoff/pending`):
 - Shift-mode hold at the top: -46.8 ps at SS on `reg_rst_n` into its
   synchronizer. The constraints give the reset ports input delays only in shift
   mode, so the flow and its ECO, which read the flow mode, never time the path.
+  A trial that gives the resets their hold budgets in the flow mode too (run
+  top-14, not in the flow) met shift-mode hold, but its new placement missed
+  setup from `mem_ready` into the miss arbiter by 46.7 ps.
+- Setup from `mem_ready` into the miss arbiter has no margin: +0.4 ps at SS in
+  run top-13, -46.7 ps in the trial top-14 after a small change elsewhere. The
+  input's route from the east edge to the middle of the south strip takes about
+  200 ps of its 450 ps.
 - Port register skew at the top: 69.8 ps at SS against 50 ps; the worst is the
   miss arbiter's `accepted` register, on a leaf about 150 um east of the south
   arm's root buffer.
