@@ -609,7 +609,12 @@ whole run was repeated and reads::
 
 and the quad's slack and levels checks, run alone with the pending rows as they
 now stand (``--only slack,levels``), read both as open rather than failed. The
-slice's figures:
+quad's whole run, repeated on the same layout (``signoff run --record``), then
+read the same figures and::
+
+  SIGNOFF OPEN slc_quad (not signed off): 26 passed; open: slack, clocks, electrical, levels; not applicable: frozen, antenna, faults, record
+
+The slice's figures:
 
 .. list-table::
    :header-rows: 1
