@@ -5,8 +5,9 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 
-.PHONY: ci cases model-test bench-quad bench-slice early-slice early-quad model signoff signoff-slice signoff-quad own-checks
+.PHONY: ci cases model-test bench-quad bench-slice early-slice early-quad model signoff signoff-slice signoff-quad own-checks handoff
 
 # reference model and its generated cases
 cases:
