@@ -111,3 +111,56 @@ models follow the review rows.
      - medium
      - A FILL's cycle-1 write updates older requests' word copies but never their hit vectors; only cycle-4 writes correct hit vectors.
      - pipeline model; bench case ``collisions``
+
+Memory port stage
+-----------------
+
+The change that moves every register seeing ``mem_ready`` into a memory port
+stage in the east column (``u_memory_port``), with a send register and a credit
+counter in the miss arbiter and the acknowledge registered once at the pins and
+again at the arbiter, was read against the requirements and the specification.
+Per-line order held in every case worked through, because a writeback entry is
+still released two edges after the memory side accepts it and a READ of its line
+is sent only after that. A core reset alone left no request, credit or
+acknowledge behind, since every valid and pulse register clears on the same
+edge. The rows below give the faults and the decisions the change leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A slice holds one request on its miss port until ``miss_ready``, so its next one waits for the loop of grant, transfer, send register, FIFO entry, head register, pop, port register and arbiter register. That is 6 cycles a slice, and with ``mem_ready`` always high the port carries at most 4 requests in 6 cycles whatever DEPTH is, where the change promises one per cycle. The loop is 3 cycles today, and the ``virus`` run moves 8,425 requests in 12,000 cycles (0.175 a slice per cycle), above the new ceiling of 1/6. The change also leaves open whether a request enters the head register directly when the FIFO is empty (one cycle later than today) or through an entry (two cycles, as its list of visible changes says).
+     - medium
+     - The head register loads straight from the send register when the FIFO is empty, which makes the loop 5 cycles and the peak rate 4 requests in 5 cycles. The Throughput section states that rate for the memory port in place of one per cycle. The sustained workload needs 0.36 requests per cycle and is not affected.
+     - bench runs ``virus`` (requests per cycle on the port) and ``sustained``
+   * - 21
+     - The credit counter protects nothing. Because of the ``copied`` rule each slice has at most one request between its transfer and its ``miss_ready``, so the send register and FIFO never hold more than four. With DEPTH 4 the counter either never binds (when it counts the credit returning in the same cycle, and then a mutant that removes its decrement survives every run) or stalls the acknowledged slice for a cycle whenever all four slices have a request out. Sizing DEPTH from the credit round trip is therefore the wrong rule.
+     - medium
+     - DEPTH is 4, one entry per slice, and the arbiter keeps no credit counter and receives no credit pulse. The specification gives the bound with its reason.
+     - bench case ``random`` with ``mem_ready`` low for long stretches while all four slices have requests; mutants
+   * - 22
+     - The change does not say which of the two acknowledge registers clears ``copied`` and offers the slice again. If it is the register at the pins, a slice whose READ was popped at edge P is granted at edge P+1, while its ``miss_payload`` still holds that READ (it changes at edge P+2), so the READ is sent twice. The second acknowledge then marks the slice's next request as sent although it never was. A READ entry then waits for a FILL that never comes, and a writeback entry is freed with its dirty line never written.
+     - medium
+     - ``copied`` is cleared by, and the offer reads, the arbiter's registered acknowledge that drives ``miss_ready``, as in the present arbiter.
+     - bench scoreboard (every memory request expected exactly once) in runs ``virus`` and ``random``
+   * - 23
+     - The bandwidth unit now gets ``accepted`` two registers after the accepting edge, but its refill is delayed by one register to match the present single one. With ``THROTTLE_RATE`` 0x100, ``THROTTLE_BURST`` 0x1000 and the bucket at 4096, a request accepted one edge before a refill gives 4032 and then 4096 by the interface, but the stage applies the refill first and leaves 4032 in ``THROTTLE_STATE`` for 256 cycles. The throttle levels also change in the second cycle after the memory request, where the interface says the first. Neither is among the visible changes the change lists.
+     - medium
+     - The refill pulse is delayed by one more register, and the interface's bandwidth section says that the levels change in the second cycle after the request or refill that moves them.
+     - bench run ``throttle`` (level timing, bucket at its ceiling)
+   * - 24
+     - The Throughput section's 88 cycles of memory latency for eight entries is the whole life of an entry at 0.09 misses per cycle. A READ entry lives from its allocation in cycle 4 to its FILL's cycle 4, which is the memory latency plus 11 cycles today, and the stage adds one cycle and about two more of queueing behind the 5-cycle loop of row 20. At a memory latency of 80 cycles an entry lives about 94 cycles, so about 8.5 entries are busy on average and READ misses get RETRY.
+     - low
+     - The Throughput section gives the memory latency that eight entries cover as about 74 cycles, derived from the entry's life with the stage in place.
+     - bench run ``sustained`` with the FILL latency at that bound
+   * - 25
+     - The stage's registers become the memory port's port registers at the east end of the top's clock tree. The port skew is already 69.8 ps at SS against 50 ps, worst at ``u_arbiter/accepted`` about 150 um east of the south arm's root buffer, and the east column is about 380 um east of it. The floorplan fences only ``u_arbiter`` and ``u_core_reset``, and the stage has about 88 nets toward the arbiter (send bus and returned pulses) against 82 to the pins, so the placer will pull it west, away from the pins.
+     - medium
+     - The floorplan fences ``u_memory_port`` in the east column level with the memory pins. The clock tree script gives its registers their own branch of the south arm with a delay buffer that brings them to the mean arrival of the port registers, as the slice trunk does for the slices.
+     - sign-off port budgets and port skew at SS and FF; CI floorplan check

@@ -280,6 +280,10 @@ reset is 0.
 Memory payload
 --------------
 
+A request offered on the memory port stays offered, with ``mem_payload``
+unchanged, until an edge at which ``mem_valid`` and ``mem_ready`` are both
+high. Only a core reset withdraws it.
+
 .. list-table::
    :header-rows: 1
 
@@ -333,7 +337,7 @@ Tag state
 
 A slice holds 256 sets of 16 ways. Each way holds a tag, a state (invalid,
 clean or dirty) and an owner class. A miss tracker of ``TRACKER_ENTRIES``
-entries (16) holds the misses and writebacks in flight. An entry is free,
+entries (8) holds the misses and writebacks in flight. An entry is free,
 waiting for a FILL, or holding a writeback that the memory port has not yet
 accepted. An entry waiting for a FILL may reserve one way of its set. A
 reserved way keeps its old line, which can still be hit, until the FILL.
@@ -472,7 +476,8 @@ Bandwidth and throttles
 
 Each request accepted on the memory port is 64 bytes of the class in its
 payload. Each class has a byte counter and a token bucket ``B`` (signed, in
-bytes). Every 256 core cycles, counted from the end of the core reset, ``B``
+bytes). Every 256 core cycles, counted from the end of the core reset (the
+second ``clk`` edge after ``rst_n`` rises), ``B``
 becomes ``min(B + RATE, BURST)``. Each accepted memory request of the class
 takes 64 from ``B``, which stops at -32768. The class's throttle level is 0
 while ``B`` is not negative, else ``min(7, ceil(-B / 256))``. With a RATE of 0
@@ -480,8 +485,8 @@ the class is not throttled: its level stays 0 and ``B`` stays at ``BURST``.
 The bucket is at BURST after a core reset. A refill in the same cycle as a
 request is applied first. Writing a RATE of 0 sets the bucket to BURST at once,
 and a new BURST with a non-zero RATE applies at the next refill. The levels are
-registered and change on the cycle after the memory request or refill that
-moves them.
+registered and change in the second cycle after the memory request or refill
+that moves them.
 
 Collisions
 ~~~~~~~~~~

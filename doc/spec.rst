@@ -21,23 +21,177 @@ Levels
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells at synthesis
+     - Cells as placed
    * - Partition
      - ``slc_slice``
      - ``u_slice0`` to ``u_slice3``, hardened once and placed four times
-     - 22,000
+     - 25,847
+     - 30,754
    * - Top
      - ``slc_quad``
      - one
-     - 12,000 of its own
+     - 24,190 of its own
+     - 26,816 of its own
+
+Cell counts are standard cells without taps, fill or macros. The plan was
+22,000 cells for a slice and 12,000 for the top's own logic.
 
 The slice is instantiated without parameter overrides. Its tracker size is the
 parameter ``TRACKER_ENTRIES`` (legal 8 to 24), set in the slice itself to the
 value that brings a slice nearest the planned 22,000 cells. The first
 synthesis with 16 entries gave 31,574 cells, of which the tracker's entries,
-word copies and CAM are the largest part, so the parameter is 8 (see the run
-records for the count with 8). Whatever differs between the four copies enters
-through tied ports (``slice_id``).
+word copies and CAM are the largest part, so the parameter is 8, which gives
+25,847. Whatever differs between the four copies enters through tied ports
+(``slice_id``).
+
+Cells by unit
+~~~~~~~~~~~~~
+
+Cells, flops and area at the SS corner are counted by first-level instance with
+``scripts/cells_by_unit.py``. The flow synthesizes the slice flat, and a flat
+netlist names only flops, clock gates and macros after their unit, so the
+slice's split below is taken from a synthesis of RTL 096973b with the hierarchy
+kept. That netlist has 27,826 cells, 1,979 more than the flat one, because no
+optimization crosses a unit boundary, and 3,998 flops against 3,997.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice unit
+     - Instance
+     - Cells
+     - Flops
+     - Area (um2)
+   * - Tag array
+     - ``u_tags``
+     - 9,279
+     - 1,144
+     - 1,159
+   * - Miss tracker
+     - ``u_tracker``
+     - 7,204
+     - 1,525
+     - 1,041
+   * - Replacement
+     - ``u_replace``
+     - 3,556
+     - 400
+     - 410
+   * - Pipeline control
+     - ``u_pipeline``
+     - 2,212
+     - 480
+     - 309
+   * - Occupancy
+     - ``u_occupancy``
+     - 2,119
+     - 238
+     - 257
+   * - Shadow tags
+     - ``u_shadow``
+     - 1,631
+     - 31
+     - 183
+   * - Memory BIST
+     - ``u_bist``
+     - 1,402
+     - 111
+     - 162
+   * - Request port
+     - ``u_port``
+     - 359
+     - 59
+     - 53
+   * - Clearing sweep
+     - ``u_sweep``
+     - 46
+     - 9
+     - 6
+   * - Slice's own logic
+     - ``slc_slice``
+     - 18
+     - 1
+     - 1
+   * - Total
+     -
+     - 27,826
+     - 3,998
+     - 3,581
+
+The top's figures are from the flow's netlist of RTL 096973b, which keeps the
+hierarchy, and will be updated when the memory port stage is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Instance
+     - Cells
+     - Flops
+     - Area (um2)
+   * - Bandwidth
+     - ``u_bandwidth``
+     - 9,664
+     - 745
+     - 1,094
+   * - Register file
+     - ``u_registers``
+     - 7,747
+     - 885
+     - 859
+   * - Stack-distance counters
+     - ``u_stack_distance``
+     - 2,192
+     - 276
+     - 272
+   * - Miss arbiter
+     - ``u_arbiter``
+     - 1,894
+     - 182
+     - 214
+   * - Configuration
+     - ``u_config``
+     - 1,887
+     - 264
+     - 233
+   * - Test
+     - ``u_bist``, ``u_tap`` and the three reset synchronizers
+     - 755
+     - 144
+     - 101
+   * - Top's own logic
+     - ``slc_quad``
+     - 51
+     - 5
+     - 5
+   * - Total
+     -
+     - 24,190
+     - 2,501
+     - 2,777
+
+A slice is 17% over the planned size at synthesis. The tag array and the miss
+tracker hold 2,669 of its flops. Of these, 1,024 are the tag array's registered
+512-bit read words of cycles 3 and 4 and 1,024 are the tracker's eight 128-bit
+word copies. With their compare, update and forwarding logic the two units are
+59% of the slice's cells.
+
+The slice grows by 4,907 cells from synthesis to the final layout. The 2,403
+buffers from synthesis are removed before placement. Hold repair adds 4,762
+buffers, about 3,900 of them on the scan chains' direct flop-to-flop shift paths
+and about 250 ahead of SRAM inputs. The rest are 1,316 repair buffers, 981 clock
+tree cells, 231 port and scan port buffers and 20 tie cells.
+
+The top's own logic is twice the planned size, and the bandwidth unit and the
+register file alone exceed the plan. Each of the bandwidth unit's 16 classes has
+a 26-bit byte counter, a 17-bit bucket and three next-bucket paths (refill,
+refill with a charge, charge alone), each with its own floor and level encoder.
+Only one class is charged in a cycle, so the two charging paths of the other 15
+classes are idle, and they are about 30% of the unit's cells. The register file
+keeps the way-mask, rate and burst tables (704 bits) in flops with write enable
+and reset logic on every bit, and reads them and the core-domain counters
+through 16:1 multiplexers.
 
 Slice
 -----
@@ -162,7 +316,9 @@ Top
    * - Configuration
      - way-mask broadcast to the slices on each write and after every reset, occupancy reads
    * - Miss arbiter
-     - round robin over the four slices' miss outputs onto the memory port, in the centre of the south strip
+     - round robin over the four slices' miss outputs into a send register, ``miss_ready`` and the accepted pulse for the bandwidth unit, in the centre of the south strip
+   * - Memory port stage
+     - queue of four requests (head register and three entries) that drives ``mem_valid`` and ``mem_payload``, accepted pulse, slice and class, in the east column beside the memory pins
    * - Bandwidth
      - per-class byte counters and token buckets, 3-bit throttle levels
    * - Stack-distance counters
@@ -300,8 +456,22 @@ uniform sets), each slice spends one slot per lookup, 0.1 slot per FILL and
 4/256 slot per shadow write-back. 1,000 lookups take 1,116 slots, which is 0.896
 lookups per cycle per slice and 3.58 per quad, 5% above the 3.4 required.
 Each miss costs only its FILL slot, so any extra slot per miss would break the
-requirement. Eight tracker entries cover a memory latency of up to 88 cycles
-at 0.09 misses per cycle; beyond that, READ misses get RETRY.
+requirement. A READ entry lives from its allocation in cycle 4 to its FILL's
+cycle 4. That is the memory latency plus 12 cycles on the request path and in
+the FILL's pipeline, and about two more waiting behind the slice's previous
+request on its miss port, 14 in all. At 0.09 misses per cycle per slice the
+eight tracker entries are all in use when an entry lives 88 cycles, so they
+cover a memory latency of about 74 cycles. Beyond that, READ misses get RETRY.
+
+A slice keeps one request on its miss port until ``miss_ready`` and is not
+offered to the arbiter again before that. From one grant of a slice to its next
+grant are five cycles, one each for the grant, the send register, the head
+register, the stage's accepted register and the arbiter's acknowledge register.
+With ``mem_ready`` always high the memory port therefore carries at most four
+requests in five cycles, one per slice. The sustained workload needs 0.36
+requests per cycle. For the same reason no more than four requests are ever
+between the send register and ``miss_ready``, so the stage's queue of four
+never fills and the arbiter takes no back-pressure from it.
 
 A request without contention has its command valid in cycle 5, one cycle inside
 the 6-cycle bound. On the sustained workload the only stall a READ hit can meet
@@ -319,13 +489,19 @@ them a strip of about 20 um carries the slice-to-top buses east and west and the
 command port buffers. A west block of about 25 um holds the register file, TAP,
 bandwidth unit and the two counter SRAMs, beside the AXI4-Lite, throttle and TAP
 pins. The miss arbiter sits at the centre of the south strip, so no strip
-segment carries more than two slices' miss buses, and its output runs east to
-the memory pins. ``mem_ready`` therefore crosses about 240 um before it reaches
-the arbiter, late in its cycle. The arbiter forms every next state for both
-values of ``mem_ready`` and selects between them last, in a select module that
-synthesis keeps whole, and the queue's clock gates open for either value, so
-``mem_ready`` drives no clock gate enable. The register that counts accepted
-requests for the bandwidth unit stands in the arbiter.
+segment carries more than two slices' miss buses, and its send register runs
+east to the memory port stage. The stage is placed in an east column of at
+least 8 um level with the memory pins, so that ``mem_ready``, which arrives
+550 ps into the cycle, ends on registers a few tens of microns from its pin.
+There ``mem_ready`` decides only the pop and the queue's next state. The stage
+forms every next state for both values of ``mem_ready`` and selects between
+them last, in a select module that synthesis keeps whole, and the queue's clock
+gates open for either value, so ``mem_ready`` drives no clock gate enable. The
+accepted pulse, slice and class that the stage registers on each acceptance are
+registered again in the arbiter, because the wire from the east column to slice
+0's ``miss_ready`` input (340 to 420 um) does not fit in the 450 ps that input
+has. That second register drives ``miss_ready`` and the bandwidth unit's count
+of accepted requests.
 
 M7 runs vertically and M8 and M9 carry power only, so no top net can run east to
 west over a slice: horizontal top nets use M2, M4 and M6 in the strips.

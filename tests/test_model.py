@@ -593,6 +593,20 @@ def test_token_bucket_refills_every_256_cycles_up_to_burst():
     assert bucket.bucket == 256
 
 
+def test_token_bucket_at_burst_charged_next_to_a_refill():
+    bucket = TokenBucket(rate=0x100, burst=0x1000)
+    for _ in range(254):
+        bucket.cycle()
+    bucket.cycle(accepted=True)
+    assert bucket.bucket == 4032
+    bucket.cycle()
+    assert bucket.bucket == 4096
+    for _ in range(255):
+        bucket.cycle()
+    bucket.cycle(accepted=True)
+    assert bucket.bucket == 4032
+
+
 def test_token_bucket_stops_at_floor():
     bucket = TokenBucket(rate=1, burst=0)
     for _ in range(600):

@@ -411,6 +411,11 @@ module slc_quad (
   );
 
   // memory port
+  wire send_valid;
+  wire [79:0] send_payload;
+  wire port_accepted;
+  wire [1:0] port_slice;
+  wire [3:0] port_class;
   wire memory_accepted;
   wire [3:0] memory_accepted_class;
 
@@ -421,11 +426,27 @@ module slc_quad (
     .miss_valid(miss_valid),
     .miss_payload(miss_payload),
     .miss_ready(miss_ready),
+    .send_valid(send_valid),
+    .send_payload(send_payload),
+    .port_accepted(port_accepted),
+    .port_slice(port_slice),
+    .port_class(port_class),
+    .accepted(memory_accepted),
+    .accepted_class(memory_accepted_class)
+  );
+
+  slc_quad_memory_port u_memory_port (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .send_valid(send_valid),
+    .send_payload(send_payload),
     .mem_valid(mem_valid),
     .mem_payload(mem_payload),
     .mem_ready(mem_ready),
-    .accepted(memory_accepted),
-    .accepted_class(memory_accepted_class)
+    .accepted(port_accepted),
+    .accepted_slice(port_slice),
+    .accepted_class(port_class)
   );
 
   slc_quad_bandwidth u_bandwidth (
