@@ -98,7 +98,7 @@ $(slice_build)/5_2_droute.odb: $(slice_stamps)/droute.hash
 	$(call slice_openroad,droute,$(slice_flow)/droute.tcl)
 
 # hold ECO on the extracted parasitics by threshold-voltage swaps, which need no routing
-$(eval $(call slice_stamp,eco,$(slice_build)/5_2_droute.odb $(slice_settings) $(slice_sdc) $(slice_flow)/eco.tcl $(slice_common)/open.tcl $(slice_common)/hold_swap.tcl,$(slice_tools)))
+$(eval $(call slice_stamp,eco,$(slice_build)/5_2_droute.odb $(slice_settings) $(slice_sdc) $(slice_flow)/eco.tcl $(slice_common)/open.tcl $(slice_common)/hold_swap.tcl $(slice_common)/setup_swap.tcl,$(slice_tools)))
 $(slice_build)/5_3_eco.odb: $(slice_stamps)/eco.hash
 	$(call slice_openroad,eco,$(slice_flow)/eco.tcl)
 

@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins off the tree: [llength $sram_clock_iterms]"
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -balance_levels -repair_clock_nets
 
 # Each SRAM clock pin joins the nearest leaf net of the register tree that the tree builder made
@@ -110,8 +111,8 @@ report_clock_skew -digits 1 > $reports/cts_skew.rpt
 report_clock_latency -digits 1 > $reports/cts_latency.rpt
 
 # repair against the built tree, slow corner for setup and fast for hold
-# The slow corner's 320 ps limit was broken by up to 29 ps after routing without a margin.
-repair_design -slew_margin 10
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin
 
 # Setup repair holds scan_en and test_mode at their functional values, and hold repair leaves them
 # free so that shift paths are repaired too.

@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $project/flow/common/open.tcl
 source $project/flow/common/hold_swap.tcl
+source $project/flow/common/setup_swap.tcl
 
-# Hold ECO by threshold-voltage swaps, which need no routing. An incremental detailed route of
-# inserted hold buffers did not converge on this block (about 250 M1 and M2 spacing markers over
-# three iterations).
+# Hold and setup ECO by threshold-voltage swaps, which need no routing. An incremental detailed
+# route of inserted hold buffers did not converge on this block (about 250 M1 and M2 spacing
+# markers over three iterations).
 open_corners $build/5_2_droute.odb
 set block [ord::get_db_block]
 
@@ -32,6 +33,12 @@ set setup_keep $setup_margin
 
 report_worst_slack -min -digits 1
 swap_for_hold $hold_target $setup_keep
+
+# Setup by swaps to the next faster flavour, after the hold swaps, which it may not undo. The
+# fanout buffers of the electrical repair left the slowest path 7 ps short once routed (run
+# slice-13), where the flow's margin had held at global route.
+set setup_target 10.0
+swap_for_setup $setup_target $hold_target
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 1

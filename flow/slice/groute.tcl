@@ -17,8 +17,8 @@ report_worst_slack -min -digits 1
 
 # repair with global-route parasitics, then route the changed nets again
 global_route -start_incremental
-# The slow corner's 320 ps limit was broken by up to 29 ps after routing without a margin.
-repair_design -slew_margin 10
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin
 
 # Setup repair holds scan_en and test_mode at their functional values, and hold repair leaves them
 # free so that shift paths are repaired too.

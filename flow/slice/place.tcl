@@ -25,7 +25,10 @@ puts "scan port buffers: [buffer_scan_ports BUFx4_ASAP7_75t_R]"
 estimate_parasitics -placement
 
 # electrical and setup repair
-repair_design
+# A placement buffer that drove 52 loads across the block met the slew limit on estimated wires and
+# broke it by 23 ps once routed, so fanout is limited here and slew gets a margin for routed RC.
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_last_gasp
 estimate_parasitics -placement
 

@@ -18,7 +18,9 @@ set typical_liberty_files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF
 foreach master $sram_masters {
   lappend typical_liberty_files $platform/lib/NLDM/$master.lib
 }
-set fast_liberty_files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_FF_nldm_2*.lib*]]
+# The kit ships a second fast SIMPLE_RVT library (250407) beside the one that its other fast
+# libraries and sign-off use, so the dates are named.
+set fast_liberty_files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_FF_nldm_2{11120,20122,20123}.lib*]]
 foreach master $sram_masters {
   lappend fast_liberty_files $platform/lib/NLDM/$master.lib
 }
@@ -52,7 +54,8 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # power
-set tag_strap_pitch 5.4
+set tag_strap_pitch 2.7
+set memory_strap_pitch 2.7
 
 # routing
 set min_routing_layer M2
@@ -62,9 +65,19 @@ set max_routing_layer M6
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set place_density 0.60
 
+# electrical repair
+# Routed slew at the far loads of long nets came out up to 60 ps above the estimate, and the limit
+# is 320 ps at every corner, so repair aims under 250 ps.
+set slew_margin 22
+set max_fanout 24
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Leaf clusters are kept small enough that routed clock slew stays near 50 ps at TT, against the
+# 60 ps limit; the stock clusters of 20 sinks over 50 um reached 61.7 ps on one pin.
+set clock_cluster_size 16
+set clock_cluster_diameter 35
 set sram_clock_pins {clk wclk rclk}
 # Routed slack came out 27 ps short of the placement estimate on setup and 2 ps on hold, and flat
 # timing reads hold inside a partition some 5 ps worse than the partition alone. A hold margin of
