@@ -57,26 +57,6 @@ module slc_quad_bandwidth (
     end
   end
 
-  // charge of the accepted class
-  wire signed [16:0] charged_tokens = bucket[counted_class];
-  wire [11:0] charged_rate = throttle_rate[counted_class];
-  wire [15:0] charged_burst = throttle_burst[counted_class];
-
-  wire signed [18:0] charge_current = 19'(charged_tokens);
-  wire signed [18:0] charge_burst = 19'(charged_burst);
-  wire signed [18:0] charge_refilled = charge_current + 19'(charged_rate);
-  wire signed [18:0] refilled_spent = charge_refilled - LINE_BYTES;
-  wire signed [18:0] spent = charge_current - LINE_BYTES;
-  wire charge_over = charge_refilled > charge_burst;
-  wire burst_below_line = charged_burst[15:6] == '0;
-
-  wire signed [16:0] refill_spend = charge_over ? 17'(charge_burst - LINE_BYTES) : floored(refilled_spent);
-  wire signed [16:0] plain_spend = floored(spent);
-  wire [2:0] level_refill_spend = level_of(refilled_spent) | {2'd0, charge_over && burst_below_line};
-  wire [2:0] level_plain_spend = level_of(spent);
-  wire signed [16:0] charged_next = refill ? refill_spend : plain_spend;
-  wire [2:0] charged_level = refill ? level_refill_spend : level_plain_spend;
-
   for (genvar class_index = 0; class_index < 16; class_index++) begin : g_class
     wire accept = counted && counted_class == 4'(class_index);
     wire clear = byte_count_clear && byte_count_class == 4'(class_index);
@@ -110,10 +90,17 @@ module slc_quad_bandwidth (
     wire signed [18:0] burst = 19'(throttle_burst[class_index]);
     wire signed [18:0] refilled_full = current + 19'(throttle_rate[class_index]);
     wire signed [16:0] refilled = 17'(refilled_full);
+    wire signed [18:0] refilled_spent = refilled_full - LINE_BYTES;
+    wire signed [18:0] spent = current - LINE_BYTES;
     wire over = refilled_full > burst;
+    wire burst_below_line = throttle_burst[class_index][15:6] == '0;
 
     wire signed [16:0] refill_keep = over ? 17'(burst) : refilled;
+    wire signed [16:0] refill_spend = over ? 17'(burst - LINE_BYTES) : floored(refilled_spent);
+    wire signed [16:0] plain_spend = floored(spent);
     wire [2:0] level_refill_keep = level_of(refilled_full);
+    wire [2:0] level_refill_spend = level_of(refilled_spent) | {2'd0, over && burst_below_line};
+    wire [2:0] level_plain_spend = level_of(spent);
     wire bucket_clk;
 
     slc_clock_gate u_bucket_gate (
@@ -129,8 +116,8 @@ module slc_quad_bandwidth (
         tokens <= 17'(burst);
         level <= '0;
       end else if (accept) begin
-        tokens <= charged_next;
-        level <= charged_level;
+        tokens <= refill ? refill_spend : plain_spend;
+        level <= refill ? level_refill_spend : level_plain_spend;
       end else begin
         tokens <= refill_keep;
         level <= level_refill_keep;
