@@ -15,17 +15,18 @@ slc_quad,synth_cells,24190
 slc_quad,timed_endpoints,11509
 slc_quad,wire_length_um,269951
 slc_slice,bench_hit_latency_cycles,5
-slc_slice,bench_lookups_per_kcycle,3591
-slc_slice,cell_area_um2,4206.75
+slc_slice,bench_lookups_per_kcycle,3649
+slc_slice,bench_memory_requests_per_kcycle,676
+slc_slice,cell_area_um2,4164.66
 slc_slice,core_area_um2,20067.9
 slc_slice,die_area_um2,21385.9
 slc_slice,excepted_endpoints,20
 slc_slice,exceptions,3
-slc_slice,hold_slack_ns,0.004298
+slc_slice,hold_slack_ns,0.009934
 slc_slice,max_delays_ns,1
 slc_slice,period_ns,1
-slc_slice,power_mw,57.2093
-slc_slice,setup_slack_ns,0.009546
+slc_slice,power_mw,56.643
+slc_slice,setup_slack_ns,0.01205
 slc_slice,synth_cells,25847
 slc_slice,timed_endpoints,18196
-slc_slice,wire_length_um,254138
+slc_slice,wire_length_um,260182
