@@ -101,6 +101,12 @@ for {set chain 0} {$chain < 40} {incr chain} {
   set_output_delay {*}$chain_clock -max 500 [get_ports scan_out[$chain]]
   set_output_delay {*}$chain_clock -min 0 [get_ports scan_out[$chain]]
 }
+if {$mode eq "flow"} {
+  # Shift mode times setup from the scan inputs at the scan clock's period, and the functional mode
+  # holds scan_en low, where they reach no register. The flow's setup repair at the core period
+  # therefore leaves them out, and their hold stays.
+  set_false_path -setup -from [get_ports scan_in[*]]
+}
 
 # resets
 if {$shift} {
@@ -115,21 +121,19 @@ if {$shift} {
   # crossing below.
   set_max_delay 10000 -from [get_ports jtag_trst_n] -to [get_clocks clk]
 } else {
-  # rst_n asserts at any time and reaches the core logic only through its two-flop synchronizer, so the
-  # path is bounded to one core cycle and has no hold check.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-  # no hold check on the asynchronous core reset
-  set_false_path -hold -from [get_ports rst_n]
-  # reg_rst_n asserts at any time and reaches the register logic only through its synchronizer, so the
-  # path is bounded to one core cycle and has no hold check.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports reg_rst_n]
-  # no hold check on the asynchronous register reset
-  set_false_path -hold -from [get_ports reg_rst_n]
-  # jtag_trst_n asserts at any time and reaches the TAP only through its synchronizer, so the path is
-  # bounded to one core cycle and has no hold check.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports jtag_trst_n]
-  # no hold check on the asynchronous TAP reset
-  set_false_path -hold -from [get_ports jtag_trst_n]
+  # Each reset asserts at any time and reaches its logic only through its synchronizer, so the path is
+  # bounded to one core cycle.
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n jtag_trst_n}]
+  if {$mode eq "func"} {
+    # no hold check on the asynchronous resets
+    set_false_path -hold -from [get_ports {rst_n reg_rst_n jtag_trst_n}]
+  } else {
+    # The flow repairs hold for both modes in one pass, and shift mode times the resets against the
+    # scan clocks with these budgets, so the flow mode keeps them.
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+    set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
+    set_input_delay {*}$test -min 0 [get_ports jtag_trst_n]
+  }
 }
 
 # The TAP's BIST start reaches clk through a two-flop synchronizer, and the BIST status that the TAP

@@ -40,37 +40,23 @@ foreach inst [macros_of slc_slice] {
 # later than balanced. Each clock port's loads are therefore split between the two arms, each arm
 # gets a root buffer at the centre of its loads, and the tree builder works inside each arm's
 # rectangle. The arms are balanced after the tree.
+#
+# The memory port stage in the south-east corner forms a third arm. On the south arm its control
+# registers were clocked 120 ps after the port registers' mean (trial top-15, global route), since
+# that arm's root stands near the centre of its loads, about 370 um away. The east arm's root is
+# fed from the port through the repeaters of the clock net repair, and is delayed to the core's
+# mean after the slices' trunk is set.
 set slice_box [[lindex [macros_of slc_slice] 0] getBBox]
 set west_edge [$slice_box xMin]
 set south_edge [$slice_box yMin]
+set east_edge [expr {[[[lindex [macros_of slc_slice] end] getBBox] xMax] - [ord::microns_to_dbu 24.0]}]
 set core_box [$block getCoreArea]
 set arm_registers [dict create]
 
-proc registers_behind {iterm} {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
-    return [list $inst]
-  }
-  set output [$inst findITerm GCLK]
-  if {$output eq "NULL"} {
-    set output [$inst findITerm Y]
-  }
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    return {}
-  }
-  set found {}
-  foreach load [[$output getNet] getITerms] {
-    if {[$load getIoType] eq "INPUT"} {
-      lappend found {*}[registers_behind $load]
-    }
-  }
-  return $found
-}
-
 proc split_arms {port} {
-  global block west_edge south_edge core_box arm_registers
+  global block west_edge south_edge east_edge core_box arm_registers
   set net [[$block findBTerm $port] getNet]
-  set arms [dict create west {} south {}]
+  set arms [dict create west {} south {} east {}]
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
@@ -80,6 +66,8 @@ proc split_arms {port} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$x < $west_edge} {
       set arm west
+    } elseif {$x >= $east_edge && $y < $south_edge} {
+      set arm east
     } elseif {$y < $south_edge + [ord::microns_to_dbu 20.0]} {
       set arm south
     } else {
@@ -90,7 +78,7 @@ proc split_arms {port} {
     dict lappend arms $arm $iterm
   }
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  foreach arm {west south} {
+  foreach arm {west south east} {
     set loads [dict get $arms $arm]
     if {![llength $loads]} {
       continue
@@ -133,8 +121,10 @@ detailed_placement
 
 # Levels are balanced across the clock gates, which otherwise drive their registers two or three
 # levels above the ungated ones.
+# Leaf clusters are kept small enough that routed clock slew stays near 50 ps at TT, against the
+# 60 ps limit; the stock clusters of 20 sinks over 50 um reached 67 ps on 17 pins.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 35 -balance_levels
 
 # The strips make the tree long and thin. Its wires of 200 um and more were 117 to 138 ps of the
 # routed insertion delay at every corner, while the register clock's buffers scaled with the
@@ -183,33 +173,6 @@ foreach entry $sram_clock_iterms {
 }
 
 
-# Buffers in series ahead of the given loads, at the branch's source pin, until the measured
-# arrival reaches the target.
-proc delay_loads {loads prefix x y measure target} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  for {set index 0} {$index < 40} {incr index} {
-    set arrival [eval $measure]
-    puts [format "%s: arrival %.1f ps, target %.1f ps" $prefix $arrival $target]
-    if {$arrival > $target - 12} {
-      return
-    }
-    set source [[lindex $loads 0] getNet]
-    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    set net [odb::dbNet_create $block ${prefix}_${index}_net]
-    $net setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-  }
-}
-
 proc port_location {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
   return [list [$box xMin] [$box yMin]]
@@ -238,7 +201,8 @@ proc clock_net {name} {
 }
 
 set clock_port_net [[$block findBTerm clk] getNet]
-set tree_loads [input_loads $clock_port_net]
+set east_root [$block findInst clk_east_arm]
+set tree_loads [lmap iterm [input_loads $clock_port_net] {expr {[$iterm getInst] eq $east_root ? [continue] : $iterm}}]
 lassign [port_location clk] port_x port_y
 set trunk [place_buffer slice_clock_trunk BUFx12f_ASAP7_75t_L [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]]
 [$trunk findITerm A] connect $clock_port_net
@@ -287,35 +251,8 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/cts_latency_unbalanced.rpt
 
-proc mean_arrival {registers} {
-  set total 0.0
-  foreach inst $registers {
-    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $registers]}]
-}
-
-# Each clock's two arms are brought to one mean arrival at their registers, by buffers ahead of
-# the earlier arm's root.
-foreach port {clk reg_clk} {
-  if {![dict exists $arm_registers $port west] || ![dict exists $arm_registers $port south]} {
-    continue
-  }
-  set means [dict create]
-  foreach arm {west south} {
-    if {[$block findInst ${port}_${arm}_arm] eq "NULL"} {
-      utl::error FLW 912 "the tree builder removed the root buffer of the $arm arm of $port"
-    }
-    dict set means $arm [mean_arrival [dict get $arm_registers $port $arm]]
-  }
-  puts [format "%s: west arm %.1f ps, south arm %.1f ps" $port [dict get $means west] [dict get $means south]]
-  set early [expr {[dict get $means west] < [dict get $means south] ? "west" : "south"}]
-  set late [expr {$early eq "west" ? "south" : "west"}]
-  set root [$block findInst ${port}_${early}_arm]
-  lassign [$root getLocation] x y
-  delay_loads [list [$root findITerm A]] ${port}_${early}_arm_delay $x $y \
-    [list mean_arrival [dict get $arm_registers $port $early]] [expr {[dict get $means $late] + 6}]
-}
+# The arms are balanced here on placement parasitics, and again at global route.
+balance_arms {estimate_parasitics -placement}
 estimate_parasitics -placement
 
 # A slice's flops take the mean of the insertion delays that its slow view gives, and either the
@@ -351,6 +288,13 @@ if {$slices < $core + $slice_lag} {
   delay_loads $tree_loads core_clock_delay $port_x $port_y {mean_clock_arrival clk slow} [expr {$slices - $slice_lag}]
 }
 set core [mean_clock_arrival clk slow]
+
+# the east arm up to the core's mean
+if {$east_root ne "NULL"} {
+  lassign [$east_root getLocation] x y
+  delay_loads [list [$east_root findITerm A]] clk_east_arm_delay $x $y \
+    [list mean_arrival [dict get $arm_registers clk east]] $core
+}
 
 # The register clock's tree is far smaller than the core clock's, so buffers at its root bring its
 # mean arrival at the registers to the core clock's.
@@ -430,7 +374,7 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 2 $tie
 }
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # Setup repair holds scan_en and test_mode at their functional values, and hold repair leaves them
 # free so that shift paths are repaired too. Setup repair keeps the buffers of the electrical

@@ -31,6 +31,27 @@ foreach inst [$block getInsts] {
 }
 puts "south middle fence: [llength [$group getInsts]] cells"
 
+# The memory port stage is fenced in the south-east corner, level with the memory pins, so that
+# mem_ready ends within a few tens of microns of its pin. Its queue has about as many nets to the
+# arbiter as to the pins, and unfenced it would drift west. Other cells may share the corner, since
+# the memory pins' own buffers stand there.
+set east_x [expr {$slice_x + 3 * $slice_pitch + $slice_width}]
+set corner_width 24.0
+set region [odb::dbRegion_create $block south_east]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu [snap [expr {$east_x - $corner_width}] $x_grid]] \
+  [ord::microns_to_dbu $margin] [ord::microns_to_dbu [expr {$die_width - $margin}]] [ord::microns_to_dbu $slice_y]
+set group [odb::dbGroup_create $region south_east]
+foreach inst [$block getInsts] {
+  if {[string match u_memory_port/* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+if {[llength [$group getInsts]] == 0} {
+  utl::error FLW 913 "no cells of u_memory_port for the south-east fence"
+}
+puts "south east fence: [llength [$group getInsts]] cells"
+
 puts [format "die %.3f x %.3f um, slices %.3f x %.3f um at x %.3f pitch %.3f y %.3f" \
   $die_width $die_height $slice_width $slice_height $slice_x $slice_pitch $slice_y]
 puts [format "west block %.3f um, channels %.3f um, east column %.3f um, south strip %.3f um, north strip %.3f um" \

@@ -5,6 +5,7 @@ read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_constraints
 set reports $build/reports
+set block [ord::get_db_block]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -16,6 +17,68 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# buffers in series ahead of a clock buffer's input, at its place
+proc buffers_ahead {root prefix count} {
+  set block [ord::get_db_block]
+  lassign [$root getLocation] x y
+  set load [$root findITerm A]
+  for {set index 0} {$index < $count} {incr index} {
+    set source [$load getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
+    $net setSigType CLOCK
+    $load disconnect
+    $load connect $net
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The tree is balanced again on global-route parasitics, which the arms read 48 ps apart in run
+# top-13. The arms also grow by more than the slices' trunk, and the slices' request inputs lost
+# 130 ps to that in trial top-16. From one reading, the slices' flops are brought to 40 ps after the
+# core's new mean, the latest arm's, by buffers ahead of the trunk, and the other arms and the
+# register clock to the latest by buffers ahead of their roots. The design is then routed again.
+# The estimate from global routes leaves the new buffers' nets marked stale, and the repairs below
+# then stop with EST-0104, so a placement estimate clears them first.
+set view [open $::env(SLICE_VIEWS)/slc_slice_slow.lib]
+set text [read $view]
+close $view
+foreach kind {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+  if {![regexp $pattern $text -> insertion($kind)]} {
+    utl::error FLW 911 "no ${kind}_clock_tree_path on the slice's clock pin"
+  }
+}
+set slices [expr {($insertion(min) + $insertion(max)) / 2}]
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set slices [expr {$slices + [get_property [get_pins $slice/clk] arrival_max_rise] / 4}]
+}
+set core 0.0
+foreach arm {west south east} {
+  set root [$block findInst clk_${arm}_arm]
+  if {$root ne "NULL"} {
+    set core [expr {max($core, [mean_arrival [registers_behind [$root findITerm A]]])}]
+  }
+}
+set count [expr {int(round(($core + 6.0 + 40.0 - $slices) / 24.0))}]
+puts [format "slice flops %.1f ps, core clock registers %.1f ps: %d buffers ahead of the trunk" $slices $core $count]
+set register_root [$block findInst reg_clk_west_arm]
+set register_mean [mean_arrival [registers_behind [$register_root findITerm A]]]
+set register_count [expr {int(round(($core + 6.0 - $register_mean) / 24.0))}]
+puts [format "register clock %.1f ps: %d buffers ahead of its root" $register_mean $register_count]
+balance_arms
+buffers_ahead [$block findInst slice_clock_trunk] slice_clock_routed_delay $count
+buffers_ahead $register_root reg_clk_routed_delay $register_count
+detailed_placement
+global_route -congestion_iterations 30 -congestion_report_file $reports/groute_congestion_balanced.rpt
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Electrical and timing repair with global-route parasitics, then an incremental route. In the trial
 # of run top-13, the tree stage's hold repair, on placement parasitics, left the counter SRAMs'
 # inputs 30 ps short at FF once the SRAM clock wires were routed, and the routed ECO only swaps
@@ -23,7 +86,7 @@ report_worst_slack -min -digits 1
 # the buffers already in place, and hold repair leaves them free so that shift paths are repaired
 # too.
 global_route -start_incremental
-repair_design
+repair_electrical
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -25,6 +25,19 @@ proc read_constraints {} {
   source $::platform/setRC.tcl
 }
 
+# Routed slew at the far loads of long nets came out up to 60 ps above the estimate, and the limit
+# is 320 ps at every corner, so electrical repair aims under 250 ps and splits wide nets.
+# The strips' nets of 400 um and more (slice 3's scan outputs to the west edge) came out of repair
+# with 200 um between repeaters and 138 ps in one segment at SS, so repeaters stand at most 100 um
+# apart.
+set slew_margin 22
+set max_fanout 24
+set max_wire_length 100
+proc repair_electrical {} {
+  set_max_fanout $::max_fanout [current_design]
+  repair_design -slew_margin $::slew_margin -max_wire_length $::max_wire_length
+}
+
 proc macros_of {master_name} {
   set by_name {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -78,4 +91,120 @@ proc move_out_of_channels {} {
     }
   }
   return $moved
+}
+
+# Registers behind a clock pin, through buffers and clock gates.
+proc registers_behind {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    return [list $inst]
+  }
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  set found {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      lappend found {*}[registers_behind $load]
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {registers} {
+  set total 0.0
+  foreach inst $registers {
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+# Buffers in series ahead of the given loads, at the branch's source pin, until the measured
+# arrival reaches the target.
+proc delay_loads {loads prefix x y measure target {estimate {estimate_parasitics -placement}}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  for {set index 0} {$index < 40} {incr index} {
+    set arrival [eval $measure]
+    puts [format "%s: arrival %.1f ps, target %.1f ps" $prefix $arrival $target]
+    if {$arrival > $target - 12} {
+      return
+    }
+    set source [[lindex $loads 0] getNet]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_net]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    eval $estimate
+  }
+}
+
+# Each clock's arms are brought to one mean arrival at their registers, by buffers ahead of the
+# earlier arms' roots. With a measure, buffers are added one at a time until an arm reaches the
+# latest; without one, the number is set from the first reading, for a session whose parasitics
+# may not be estimated again until the buffers are routed.
+proc balance_arms {{estimate {}}} {
+  set block [ord::get_db_block]
+  foreach port {clk reg_clk} {
+    set means [dict create]
+    set registers [dict create]
+    foreach arm {west south east} {
+      set root [$block findInst ${port}_${arm}_arm]
+      if {$root ne "NULL"} {
+        dict set registers $arm [registers_behind [$root findITerm A]]
+        dict set means $arm [mean_arrival [dict get $registers $arm]]
+        puts [format "%s: %s arm %.1f ps" $port $arm [dict get $means $arm]]
+      }
+    }
+    if {[dict size $registers] < 2} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {arm mean} $means {
+      if {$mean > $latest - 12} {
+        continue
+      }
+      set root [$block findInst ${port}_${arm}_arm]
+      lassign [$root getLocation] x y
+      set index 0
+      while {[$block findInst ${port}_${arm}_arm_delay_${index}_0] ne "NULL"} {
+        incr index
+      }
+      set prefix ${port}_${arm}_arm_delay_$index
+      if {$estimate ne ""} {
+        delay_loads [list [$root findITerm A]] $prefix $x $y [list mean_arrival [dict get $registers $arm]] \
+          [expr {$latest + 6}] $estimate
+        continue
+      }
+      # a BUFx4 ahead of an arm's root adds about 24 ps at SS (tree stage of run top-15)
+      set count [expr {int(round(($latest + 6 - $mean) / 24.0))}]
+      set loads [list [$root findITerm A]]
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        set source [[lindex $loads 0] getNet]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${prefix}_$buffer]
+        set net [odb::dbNet_create $block ${prefix}_${buffer}_net]
+        $net setSigType CLOCK
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        [$inst findITerm A] connect $source
+        [$inst findITerm Y] connect $net
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+      puts "$port: $count buffers ahead of the $arm arm"
+    }
+  }
 }

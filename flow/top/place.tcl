@@ -13,6 +13,41 @@ buffer_ports
 source [file dirname [info script]]/../common/scan_stitch.tcl
 puts "port tie cells added: [split_port_ties]"
 
+# The rails between the counter SRAMs, and beside them up to slice 0, lie inside the SRAM grid's
+# halo and reach the M5 straps only at their west end. A clock buffer there set the swapped-phase VSS
+# peak of run top-13 (each mW drawn there adds about 0.4 V at that rail's end), so no cell is placed
+# in those gaps. Each blockage stops short of the fixed row end and tap cells.
+proc block_placement {x1 y1 x2 y2} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+      continue
+    }
+    if {[$box xMin] - $x1 > $x2 - [$box xMax]} {
+      set x2 [$box xMin]
+    } else {
+      set x1 [$box xMax]
+    }
+  }
+  if {$x2 > $x1} {
+    odb::dbBlockage_create [ord::get_db_block] $x1 $y1 $x2 $y2
+  }
+}
+set srams [macros_of fakeram7_256x32]
+set slice_west [[[lindex [macros_of slc_slice] 0] getBBox] xMin]
+set halo [ord::microns_to_dbu 2.16]
+foreach lower [lrange $srams 0 end-1] upper [lrange $srams 1 end] {
+  set lower_box [$lower getBBox]
+  set upper_box [$upper getBBox]
+  block_placement [expr {[$lower_box xMin] - $halo}] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]
+}
+set first_box [[lindex $srams 0] getBBox]
+set last_box [[lindex $srams end] getBBox]
+block_placement [$first_box xMax] [$first_box yMin] $slice_west [$last_box yMax]
+
 # The slices leave only M7 above them, which the placer's congestion
 # estimate counts as overflow although global routing finds none, so
 # placement is timing driven alone.
@@ -41,7 +76,7 @@ foreach bterm [$block getBTerms] {
 
 # electrical repair, then setup repair on the functional paths alone
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 # test_mode and scan_en are static, so their paths through the reset bypass
 # and scan muxes are held at their functional values for setup repair.
