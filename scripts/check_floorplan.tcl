@@ -229,25 +229,54 @@ if {![llength $open_supplies]} {
 
 # Scan chains, traced through the netlist from each scan_in port: every scan flop on exactly one
 # chain, chains of even length, no synchronizer first stage on a chain, a buffer at each scan port.
-proc follow {net} {
-  set next {}
+# The next link of a chain on a net: a scan input on it, else a buffer whose output reaches a scan
+# input or a port through buffers (electrical repair splits a flop's output among buffers), else
+# the port on it.
+proc reaches_chain {net depth} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    set master [[$inst getMaster] getName]
     if {$pin eq "SI"} {
-      lappend next [list flop $inst]
-    } elseif {[string match BUF* $master] && $pin eq "A"} {
-      lappend next [list buffer $inst]
+      return 1
+    }
+    if {$depth > 0 && [string match BUF* [[$inst getMaster] getName]] && $pin eq "A"
+        && [reaches_chain [[$inst findITerm Y] getNet] [expr {$depth - 1}]]} {
+      return 1
     }
   }
-  if {[llength [$net getBTerms]] && ![llength $next]} {
+  return 0
+}
+
+proc follow {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      return [list flop $inst]
+    }
+    if {[string match BUF* [[$inst getMaster] getName]] && $pin eq "A"} {
+      lappend buffers $inst
+    }
+  }
+  foreach buffer $buffers {
+    if {[reaches_chain [[$buffer findITerm Y] getNet] 8]} {
+      return [list buffer $buffer]
+    }
+  }
+  if {[llength [$net getBTerms]]} {
     return [list port [lindex [$net getBTerms] 0]]
   }
-  return [lindex $next 0]
+  return {}
 }
 set on_chain {}
 set chain_lengths {}
