@@ -27,15 +27,16 @@ Levels
      - ``slc_slice``
      - ``u_slice0`` to ``u_slice3``, hardened once and placed four times
      - 25,847
-     - 30,754
+     - 30,449
    * - Top
      - ``slc_quad``
      - one
-     - 24,190 of its own
-     - 26,816 of its own
+     - 24,167 of its own
+     - 30,577 of its own
 
-Cell counts are standard cells without taps, fill or macros. The plan was
-22,000 cells for a slice and 12,000 for the top's own logic.
+Cell counts are standard cells without taps, fill or macros, as placed in runs
+slice-13 and top-16. The plan was 22,000 cells for a slice and 12,000 for the
+top's own logic.
 
 The slice is instantiated without parameter overrides. Its tracker size is the
 parameter ``TRACKER_ENTRIES`` (legal 8 to 24), set in the slice itself to the
@@ -119,8 +120,8 @@ optimization crosses a unit boundary, and 3,998 flops against 3,997.
      - 3,998
      - 3,581
 
-The top's figures are from the flow's netlist of RTL 096973b, which keeps the
-hierarchy, and will be updated when the memory port stage is added.
+The top's figures are from the flow's netlist of the RTL with the memory port
+stage (commit ``0dcc269``), which keeps the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +133,9 @@ hierarchy, and will be updated when the memory port stage is added.
      - Area (um2)
    * - Bandwidth
      - ``u_bandwidth``
-     - 9,664
-     - 745
-     - 1,094
+     - 9,570
+     - 746
+     - 1,083
    * - Register file
      - ``u_registers``
      - 7,747
@@ -142,24 +143,29 @@ hierarchy, and will be updated when the memory port stage is added.
      - 859
    * - Stack-distance counters
      - ``u_stack_distance``
-     - 2,192
+     - 2,222
      - 276
-     - 272
-   * - Miss arbiter
-     - ``u_arbiter``
-     - 1,894
-     - 182
-     - 214
+     - 267
    * - Configuration
      - ``u_config``
      - 1,887
      - 264
      - 233
+   * - Memory port stage
+     - ``u_memory_port``
+     - 1,484
+     - 334
+     - 205
    * - Test
      - ``u_bist``, ``u_tap`` and the three reset synchronizers
      - 755
      - 144
      - 101
+   * - Miss arbiter
+     - ``u_arbiter``
+     - 451
+     - 100
+     - 64
    * - Top's own logic
      - ``slc_quad``
      - 51
@@ -167,9 +173,9 @@ hierarchy, and will be updated when the memory port stage is added.
      - 5
    * - Total
      -
-     - 24,190
-     - 2,501
-     - 2,777
+     - 24,167
+     - 2,754
+     - 2,816
 
 A slice is 17% over the planned size at synthesis. The tag array and the miss
 tracker hold 2,669 of its flops. Of these, 1,024 are the tag array's registered
@@ -177,9 +183,9 @@ tracker hold 2,669 of its flops. Of these, 1,024 are the tag array's registered
 word copies. With their compare, update and forwarding logic the two units are
 59% of the slice's cells.
 
-The slice grows by 4,907 cells from synthesis to the final layout. The 2,403
-buffers from synthesis are removed before placement. Hold repair adds 4,762
-buffers, about 3,900 of them on the scan chains' direct flop-to-flop shift paths
+In run slice-12 the slice grew by 4,907 cells from synthesis to the final
+layout. The 2,403 buffers from synthesis are removed before placement. Hold
+repair adds 4,762 buffers, about 3,900 of them on the scan chains' direct flop-to-flop shift paths
 and about 250 ahead of SRAM inputs. The rest are 1,316 repair buffers, 981 clock
 tree cells, 231 port and scan port buffers and 20 tie cells.
 
@@ -188,7 +194,12 @@ register file alone exceed the plan. Each of the bandwidth unit's 16 classes has
 a 26-bit byte counter, a 17-bit bucket and three next-bucket paths (refill,
 refill with a charge, charge alone), each with its own floor and level encoder.
 Only one class is charged in a cycle, so the two charging paths of the other 15
-classes are idle, and they are about 30% of the unit's cells. The register file
+classes are idle, and they are about 30% of the unit's cells. One shared
+charging path, selected by the charged class, was proved equivalent and cut a
+unit synthesis from 6,719 to 5,465 cells, but the class comes from the miss
+arbiter's register in the middle of the south strip, and ahead of the
+subtraction it left the buckets 222 ps short at SS after placement. The
+per-class paths stay, with the class as their last select. The register file
 keeps the way-mask, rate and burst tables (704 bits) in flops with write enable
 and reset logic on every bit, and reads them and the core-domain counters
 through 16:1 multiplexers.
@@ -318,7 +329,7 @@ Top
    * - Miss arbiter
      - round robin over the four slices' miss outputs into a send register, ``miss_ready`` and the accepted pulse for the bandwidth unit, in the centre of the south strip
    * - Memory port stage
-     - queue of four requests (head register and three entries) that drives ``mem_valid`` and ``mem_payload``, accepted pulse, slice and class, in the east column beside the memory pins
+     - queue of four requests (head register and three entries) that drives ``mem_valid`` and ``mem_payload``, accepted pulse, slice and class, in the south-east corner beside the memory pins
    * - Bandwidth
      - per-class byte counters and token buckets, 3-bit throttle levels
    * - Stack-distance counters
@@ -406,17 +417,19 @@ Inside the quad, ``clk`` feeds two structures from its port. The slices take a
 trunk of their own along the south strip: a BUFx12f at the port, then one below
 each slice clock pin that drives the next segment east and a BUFx4 for its
 slice. Delay buffers ahead of the three nearer slices bring all four slice pins
-to within 12 ps of the latest. The top's own registers and clock gates take a
-tree from the tree builder, with a repeater at least every 80 um, and the
-counter SRAMs' clock pins hang on leaves of that tree. The strips make the tree
-long and thin, and without the repeaters its wires were a fixed 120 to 140 ps of
-its insertion delay at every corner. The top's tree is then delayed at its root
-until the mean arrival at its registers equals the arrival at the slices'
-flops, which is the slice pin's arrival plus the mean of the minimum and
-maximum insertion delay in the slice's timing view. ``reg_clk`` is delayed at
-its root to the same mean arrival. A clock gate whose registers lie on port
-paths is delayed at its clock pin where those registers arrive more than 8 ps
-before the mean of the port registers.
+to within 12 ps of the latest. The top's own registers and clock gates take
+trees from the tree builder in three arms: the west block, the south strip and
+the memory port stage in the south-east corner. Each arm has a root buffer at
+the centre of its loads, fed from the port, with a repeater at least every
+80 um, and the counter SRAMs' clock pins hang on leaves of the west arm. The
+arms are brought to one mean arrival at their registers by delay buffers ahead
+of the earlier roots, first on placement parasitics and again on global-route
+parasitics. The slices' flops, at the slice pin's arrival plus the mean of the
+minimum and maximum insertion delay in the slice's timing view, stand 40 ps
+after the mean of the top's registers, set by delay buffers ahead of the trunk
+or of the arms. ``reg_clk`` is delayed at its root to the same mean arrival. A
+clock gate whose registers lie on port paths is delayed at its clock pin where
+those registers arrive more than 8 ps before the mean of the port registers.
 
 Each domain has its own active-low reset, and both its assertion and release
 pass through a two-flop synchronizer, so the whole domain enters and leaves
@@ -490,9 +503,12 @@ command port buffers. A west block of about 25 um holds the register file, TAP,
 bandwidth unit and the two counter SRAMs, beside the AXI4-Lite, throttle and TAP
 pins. The miss arbiter sits at the centre of the south strip, so no strip
 segment carries more than two slices' miss buses, and its send register runs
-east to the memory port stage. The stage is placed in an east column of at
-least 8 um level with the memory pins, so that ``mem_ready``, which arrives
-550 ps into the cycle, ends on registers a few tens of microns from its pin.
+east to the memory port stage. The stage is fenced in the south-east corner,
+the east end of the south strip and the east column of at least 8 um, level
+with the memory pins, so that ``mem_ready``, which arrives 550 ps into the
+cycle, ends on registers a few tens of microns from its pin. Its registers have
+an arm of the core clock tree of their own, fed from the clock port and brought
+to the mean arrival of the top's registers.
 There ``mem_ready`` decides only the pop and the queue's next state. The stage
 forms every next state for both values of ``mem_ready`` and selects between
 them last, in a select module that synthesis keeps whole, and the queue's clock

@@ -690,3 +690,221 @@ the spare queue 47 ps short at SS, where top-13 met it by 0.4 ps: that input
 has 450 ps inside the cycle, and its route from the east edge to the arbiter in
 the middle of the south strip takes about 200 ps. The change is kept out of the
 flow until that path has margin in any placement.
+
+Slice electrical repair, clock leaves and hot spot (run slice-13)
+-----------------------------------------------------------------
+
+Run slice-12 missed two electrical limits on its routed layout: 342.9 ps of
+signal slew at FF on the 52 loads of one placement buffer, and 61.7 ps of clock
+slew at TT on one pin. Its IR drop left no margin on the 0.6% share (VSS
+0.594%), with the peak on the PLRU register file, whose 8.36 um width met two
+strap pairs, and the next ones at the upper corners of the east tag SRAMs.
+Run slice-13 changes the flow only:
+
+- electrical repair at every stage limits fanout to 24 and repairs slew with a
+  22% margin, so that routed RC stays under the 320 ps limit;
+- leaf clusters of 16 sinks over at most 35 um (the stock 20 over 50 um);
+- M5 straps over the tag SRAMs, the shadow SRAM and the PLRU register file at
+  2.7 um, half the core pitch, where they take no track of the tag bus;
+- the ECO adds setup swaps to the next faster flavour after the hold swaps;
+- the fast corner reads the kit's 211120 SIMPLE_RVT library only, not also its
+  250407 one.
+
+The fanout buffers cost setup on the slowest path once routed. The ECO stage's
+own session, on RCX parasitics::
+
+  worst slack min 9.9
+  cells swapped: 0
+  cells swapped: 3
+  worst slack max 12.0
+
+Sign-off of run slice-13 (``signoff run --record``, the whole run)::
+
+  SIGNOFF PASS slc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - slice-12
+     - slice-13
+   * - setup at SS / TT / FF, functional mode
+     - +9.5 / +140.9 / +192.5 ps
+     - +12.1 / +140.1 / +205.2 ps
+   * - hold at SS / TT / FF
+     - +26.7 / +18.4 / +4.3 ps
+     - +19.1 / +17.8 / +9.9 ps
+   * - clock slew at TT
+     - 61.7 ps on 1 of 3,997 pins
+     - 47.1 ps, passes
+   * - signal slew at SS / FF
+     - 326.6 / 342.9 ps on 11 / 20 pins
+     - 293.9 / 206.7 ps, passes
+   * - port register skew at SS
+     - 28.9 ps
+     - 26.5 ps
+   * - insertion delay at SS (mean at the registers)
+     - 289.5 ps
+     - 287.6 ps
+   * - IR drop VDD / VSS
+     - 0.587% / 0.594%
+     - 0.476% / 0.557%
+   * - power under the virus
+     - 57.2 mW
+     - 56.6 mW
+   * - cells placed, router violations
+     - 30,754, 0
+     - 30,449, 0
+
+The drop's peak moved to the clock buffers that drive the tag SRAMs' clock
+pins, beside the upper corners of the east tag SRAMs (VSS at
+``clkbuf_leaf_17_clk_regs_macro``, 82.9 by 202.5 um; VDD at
+``clkbuf_leaf_18_clk_regs_macro``, 82.9 by 118.5 um). VSS keeps 7% of the
+share as margin, short of the 10% aimed at; the next step there is strap
+capacity at those row ends, or the buffers a few microns into the logic. Maps
+from before and after are ``runs/ir/slice12_*.png`` and
+``runs/ir/slice13_*.png``, on one scale.
+
+Memory port stage and the top's tree on routed parasitics (trial top-15, run top-16)
+------------------------------------------------------------------------------------
+
+The memory port stage (commit ``dc82c5a``) ends ``mem_ready`` on a four-entry
+queue in the south-east corner, fenced level with the memory pins (region
+``south_east``, inclusive). The flow of the top changed with it:
+
+- the resets keep their shift-mode hold budgets in the flow mode (input delay
+  0 ps), and the flow's setup repair leaves out the scan inputs, which the
+  functional mode holds off and shift mode times at 10 ns;
+- electrical repair limits fanout to 24, repairs slew with a 22% margin and
+  puts repeaters at most 100 um apart;
+- leaf clusters of 16 sinks over at most 35 um;
+- a third arm of the ``clk`` tree for the memory port stage, fed from the port
+  and delayed to the core's mean after the slices' trunk is set;
+- at global route, the arms, the register clock and the slices' trunk are
+  balanced again on global-route parasitics, and the design is routed again
+  before the repairs;
+- no cell is placed in the gaps between the counter SRAMs and slice 0, whose
+  rails reach the M5 straps at one end only (the cause of the swapped-phase IR
+  figure, ``runs/ir/README.rst``).
+
+Trial top-15 ran the new RTL on slice-12's views, to global route, in a scratch
+build. Read in one-corner sessions with the functional constraints and the
+design routed again in the session (not from the guide file, whose estimate
+was pessimistic), ``mem_ready`` into the stage met setup by 49.6 ps at SS, where
+top-13 had 0.4 ps into the arbiter. Its stage's control registers hung on the
+far end of the south arm, 120 ps after the port registers' mean, which the
+third arm answers.
+
+Two attempts failed on the way and are not in the flow. Buffers added to the
+arms inside the incremental route stopped the repairs with ``[ERROR EST-0104]
+inconsistent parasitics state``, also with the parasitics estimated again in
+between; the balancing now routes the design again and clears the stale nets
+with a placement estimate. A placement blockage over the SRAM gaps that
+covered the rows' end cells stopped placement with ``[ERROR DPL-0033]``; the
+blockages now stop at fixed cells. The shared charge path of the bandwidth
+unit left the buckets 222 ps short after placement and was taken back
+(commit ``0dcc269``).
+
+Run top-16's global route, after the stage's repairs, read in the same way
+(functional constraints without the functional-mode file, so the slices' scan
+inputs show as well):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, one corner a session
+     - run top-16
+   * - port registers on ``clk``, largest distance from their mean (SS)
+     - 8.7 ps (88 registers, mean 690.1 ps)
+   * - port registers on ``reg_clk`` (SS)
+     - 3.3 ps (61 registers, mean 707.0 ps)
+   * - hold at FF, functional
+     - +3.0 ps, no endpoint missing
+   * - setup at SS, functional
+     - -123.4 ps (``req3_ready``), with ``mem_ready`` into the stage -70.4 ps
+
+The clock tree is longer than run top-13's: the ``clk`` arms read 668 to
+674 ps at SS on global-route parasitics, against about 560 ps. At that
+insertion the 5% derates take about 80 ps from each port path (the reference
+register late, the capturing register early): ``mem_ready`` into the stage's
+head registers launches at 676.6 ps and is captured at 595.3 ps. A hold buffer
+that the repair put at the root of ``mem_ready``'s fanout (BUFx2, 23 loads,
+87.5 ps) takes most of the rest. ``req3_ready`` is gated by the core reset
+synchronizer in the middle of the south strip, whose register is a late leaf
+(736.4 ps).
+
+Sign-off of run top-16 (RTL ``0dcc269``, flow ``38e4a2d``, slice-13's views;
+``signoff run --record``, the whole run). Its first reading was::
+
+  SIGNOFF FAIL slc_quad (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, faults, record
+
+Two pending rows (signal slew, port skew) had nothing left under them, and the
+slack misses had moved. The rows were rewritten with the figures below, and the
+whole run repeated on the same layout reads::
+
+  SIGNOFF OPEN slc_quad (not signed off): 28 passed; open: slack, clocks; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - top-13
+     - top-16
+   * - register setup at SS / TT / FF, functional mode
+     - +0.4 / +78.6 / +120.0 ps (``mem_ready`` into the arbiter)
+     - +1.5 / +96.9 / +145.5 ps (``mem_ready`` into the stage)
+   * - output setup at SS / TT / FF, functional mode
+     - +5.3 / +71.5 / +110.1 ps
+     - -100.9 / +28.5 / +100.9 ps, 15 endpoints, the slices' ``scan_out``
+   * - hold at SS / TT / FF, functional mode
+     - +24.6 / +16.7 / +4.9 ps
+     - -2.9 / +2.6 / +3.5 ps, 4 request inputs into slice 0 at SS
+   * - hold at SS / TT / FF, shift mode
+     - -46.8 / -36.2 / -29.4 ps (``reg_rst_n``)
+     - -2.9 / -1.2 / +3.5 ps (request and scan inputs into slice 0)
+   * - port register skew on ``clk`` at SS
+     - 69.8 ps
+     - 49.1 ps, passes (worst ``u_core_reset/u_sync/q``)
+   * - insertion delay of ``clk`` at SS (mean at the registers)
+     - 559.1 ps
+     - 604.3 ps
+   * - clock slew at TT
+     - 67.3 ps on 17 pins
+     - 141.0 ps on 30 of 2,754 pins
+   * - signal slew at SS
+     - 353.6 ps on 18 pins
+     - 285.0 ps, passes
+   * - IR drop VDD / VSS, nominal phase
+     - 1.516% / 1.534%
+     - 1.501% / 1.520%
+   * - power under the virus
+     - 244.1 mW
+     - 242.3 mW
+   * - DRC, LVS, levels, goals
+     - pass (levels read the slice as OPEN)
+     - pass (the slice PASS; die 113,421 um2 against 113,500)
+   * - top's own cells at synthesis / placed
+     - 24,190 / 26,816
+     - 24,167 / 30,577
+
+The memory port stage gave ``mem_ready`` margin only at TT and FF: at SS it
+meets setup by 1.5 ps, after the ECO's swaps, because the tree's insertion
+grew and the derates take about 60 ps from each port path. The functional
+mode's output budget of the slices' scan outputs, which cross the south strip
+to the west edge, no longer fits. The clock slew comes from the leaf that
+carries counter SRAM 1's clock pin 57 um from its buffer; an own buffer at each
+SRAM's clock pin, as in the slice, is the next step.
+
+The project's own scripts on run top-16 and slice-13: the scan shift simulation
+passes on the slice's 8 chains (497 to 500 flops, 62 s) and on the quad's 40
+(300 to 500 flops, 236 s); the four-state reset check passes on RTL and with
+both routed netlists; the SLVT share is 12.59% of the slice's cells, 3.49% of
+the top's own and 10.76% of the quad's 152,373; flat timing reads functional
+setup -89.9 ps at SS (TNS -4,876 ps), hold +5.4 ps at SS and +6.2 ps at FF,
+and shift mode meets setup and hold (where top-13 read -46.8 ps of shift hold).
+Flat timing's worst path is ``mem_ready`` into the stage: it takes the input
+budget from the mean of every ``clk`` register of the flat netlist (here
+``u_slice0/u_replace.mask_table[11][0]``, 737.9 ps), which the slices' flops
+dominate, where sign-off with the slice's views takes the top's registers
+(604.3 ps). The slices' flops stand 40 ps after the top's mean by design, and
+their trees are deeper, so the flat reference is later by about 130 ps.

@@ -273,10 +273,40 @@ count of violations left.
      - 0
      -
      -
+   * - slice-13
+     - slice
+     - rebuilt, routed, ECO, GDS, sign-off (PASS)
+     - +12.1 (sign-off, SS)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,164.7
+     - 30,449
+   * - top-15
+     - top
+     - trial: memory port stage on slice-12's views, global route
+     - +49.6 on ``mem_ready`` (global route, SS)
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - top-16
+     - top
+     - rebuilt on slice-13's views, routed, ECO, GDS, sign-off
+     - -100.9 (sign-off, SS, output); registers +1.5
+     - -721.1 (outputs)
+     - -2.9 (sign-off, SS)
+     - 0
+     - 0
+     - 3,682.2
+     - 30,577
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
-(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-12 and top-9 to top-14,
+(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-13 and top-9 to top-16,
 the top grid study and the ECO trials).
 
 .. _slice_place.rst: slice_place.rst

@@ -171,3 +171,48 @@ and added to top-13's 1.89% it gives 2.30%, top-9's figure. It takes about
 database and its phase voltage files were not kept, so its cells on that rail
 were not seen, and its swapped peak is placed at the same node by this
 arithmetic alone.
+
+Hot-spot work (runs slice-13 and top-16)
+----------------------------------------
+
+In the slice, the peaks of run slice-12 were the PLRU register file, whose
+8.36 um width met two strap pairs at the 5.4 um pitch, and the upper corners of
+the east tag SRAMs. Run slice-13 puts the M5 straps over every SRAM at 2.7 um,
+half the pitch. Over the macros they take no track of the tag bus, which leaves
+the pins sideways on M4 and M5. In the top, run top-16 keeps every cell out of
+the gaps between the counter SRAMs and slice 0, whose rails hang from one via
+stack. Timing still met setup and hold in the slice after the change (slice-13
+sign-off); the top's misses of run top-16 are not on the grid's account.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - slice, virus power, VDD / VSS (sign-off)
+     - 0.587% / 0.594% (slice-12)
+     - 0.476% / 0.557% (slice-13)
+   * - top, virus power, nominal phase, VDD / VSS (sign-off)
+     - 1.516% / 1.534% (top-13)
+     - 1.501% / 1.520% (top-16)
+   * - top, 1.25 times, nominal phase, VDD / VSS
+     - 1.87% / 1.87% (top-13)
+     - 1.86% / 1.86% (top-16)
+   * - top, 1.25 times, swapped phase, VDD / VSS
+     - 1.87% / 1.89% (top-13)
+     - 1.84% / 1.84% (top-16)
+   * - stack, 1.25 times, nominal phase, VDD / VSS
+     - 2.61% / 2.61%
+     - 2.45% / 2.55%
+   * - stack, 1.25 times, swapped phase, VDD / VSS
+     - 2.61% / 2.63%
+     - 2.44% / 2.54%
+
+The swapped phase now reads below the nominal one. The slice's new peak is the
+buffer that drives the east tag SRAMs' clock pins, at the end of the rows
+beside the upper corners of those SRAMs (VSS 0.557% at ``clkbuf_leaf_17_clk_regs_macro``,
+82.9 by 202.5 um), which keeps 7% of the share as margin, short of the 10%
+aimed at. The after-maps are ``slice13_vdd.png``, ``slice13_vss.png``,
+``top16_vdd.png`` and ``top16_vss.png``, drawn by the commands above on the
+same scale.
