@@ -68,6 +68,11 @@ levels (`scripts/ir_phases.py`), IR maps (`scripts/ir_map.py`) and cells by
 unit (`scripts/cells_by_unit.py`). The slice (run slice-13) passes every
 sign-off check.
 
+RTL freeze: the RTL of commit `096973b` was frozen. The memory port stage
+(`dc82c5a`) and the bandwidth unit's return to per-class charging (`0dcc269`)
+changed it since, each with its timing report as the reason in its commit
+message; the RTL of `0dcc269` is the frozen RTL now.
+
 Open:
 
 - Quad output setup in the functional mode: -100.9 ps at SS on the slices'
