@@ -99,13 +99,56 @@ for corner in corners:
         (liberty / name).write_text("\n".join(lines))
 
 
+# Port budgets stand against a reference register: the one that the quad's sign-off picked, nearest
+# the mean clock arrival of the top's own registers, with the slices read as blocks. Read flat, the
+# same rule would also count the slices' flops, which land 40 ps after the top's mean by design and
+# sit deeper in their trees, and would move every budget about 130 ps later (run top-16). Flat timing
+# therefore reads the sign-off run's reference register for each clock, mode and corner, and times
+# the same budgets against it; a missing run or clock fails.
+def references(mode, corner):
+    table = Path(arguments.top_run) / "timing" / mode / processes[corner] / "sta.tsv"
+    if not table.is_file():
+        sys.exit(f"FAIL cannot read {table}: flat timing takes its reference registers from the quad's sign-off run")
+    found = {}
+    for line in table.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "reference":
+            if len(fields) != 4:
+                sys.exit(f"FAIL unparsed reference line in {table}: {line}")
+            found[fields[1]] = fields[2]
+    if not found:
+        sys.exit(f"FAIL no reference register in {table}")
+    return found
+
+
+def reference_sdc(path, mode, corner):
+    text = Path(path).read_text()
+    clocks = set(re.findall(r"\[at_mean_arrival\s+(\S+)\]", text))
+    if "at_mean_arrival" in re.sub(r"\[at_mean_arrival\s+\S+\]", "", text):
+        sys.exit(f"FAIL {path}: at_mean_arrival in a form that flat timing does not read")
+    found = references(mode, corner)
+    for clock in sorted(clocks):
+        if clock not in found:
+            sys.exit(f"FAIL the sign-off run names no reference register for {clock} in {mode} at {processes[corner]}")
+    copy = out / f"{mode}_{corner}_{Path(path).name}"
+    copy.write_text(re.sub(r"\[at_mean_arrival\s+(\S+)\]", r"[flat_reference \1]", text))
+    return str(copy), {clock: found[clock] for clock in clocks}
+
+
 def session(mode, corner):
     name = f"{mode}_{corner}"
+    sdc_files = []
+    chosen = {}
+    for path in [arguments.sdc] + ([arguments.func_sdc] if mode == "func" else []):
+        copy, clocks = reference_sdc(path, mode, corner)
+        sdc_files.append(copy)
+        chosen.update(clocks)
     summary = out / f"{name}.summary"
     summary.unlink(missing_ok=True)
     environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_SUMMARY=str(summary),
                        FLAT_PATHS=str(out / name),
-                       FLAT_SDC=" ".join([arguments.sdc] + ([arguments.func_sdc] if mode == "func" else [])),
+                       FLAT_SDC=" ".join(sdc_files),
+                       FLAT_REFERENCES=" ".join(f"{clock} {{{pin}}}" for clock, pin in sorted(chosen.items())),
                        FLAT_TOP=arguments.top,
                        FLAT_SLICE=arguments.slice, FLAT_SLICE_NETLIST=arguments.slice_netlist,
                        FLAT_TOP_NETLIST=arguments.top_netlist, FLAT_LIBERTY=str(liberty),

@@ -71,11 +71,39 @@ if {$::env(FLAT_TOP_SPEF) ne "none"} {
 }
 
 # constraints
+# Each budget's reference register is the one that the quad's sign-off run picked for this mode and
+# corner (flat_sta.py writes the constraints' copies with flat_reference in place of at_mean_arrival).
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [string map {\\ {}} [get_full_name $pin]] $pin
+}
+set references [dict create]
+foreach {clock name} $::env(FLAT_REFERENCES) {
+  set plain [string map {\\ {}} $name]
+  if {![dict exists $register_clock_pins $plain]} { fail "reference register $name of $clock is not a register clock pin here" }
+  dict set references $clock [dict get $register_clock_pins $plain]
+  puts $summary "reference $clock $plain"
+}
+# As at_mean_arrival does once the tree is built, the clocks are propagated before any budget is set.
+proc flat_reference {clock} {
+  global references
+  if {![dict exists $references $clock]} { fail "no reference register for $clock" }
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  return [list -clock $clock -reference_pin [dict get $references $clock]]
+}
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
 foreach sdc $::env(FLAT_SDC) {
   if {![file readable $sdc]} { fail "cannot read $sdc" }
   if {[catch {source $sdc} message]} { fail "source $sdc: $message" }
+}
+
+if {$::clock_tree_built} {
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_propagated]} { fail "clock [get_name $clock] is not propagated after the constraints" }
+  }
 }
 
 # The top's SDC derates only its own typical-only SRAMs. The slice's SRAMs are typical-only too,
