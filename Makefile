@@ -38,19 +38,29 @@ model:
 	$(MAKE) -f formal/model.mk
 
 # Whole sign-off from a clean checkout: both levels to GDS, the slice first, then the project's own
-# scripts. Every part runs even when an earlier one fails, and the target fails if any did.
+# scripts. The slice's sign-off runs beside the top's flow (6 cores, against the flow's 4 to 8),
+# without a make of its own, so that only one make checks the slice's stamps at a time. The quad's
+# sign-off, whose levels check reads the slice's, starts when both have ended. Every part runs even
+# when an earlier one fails, and the target fails if any did.
+signoff_slice_cores := 6
+signoff_quad_cores := 12
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory slice-gds slice-views || status=1; \
+	mkdir -p build/signoff; \
+	( $(SIGNOFF) run -j $(signoff_slice_cores) signoff/slc_slice.toml > build/signoff/slice_run.log 2>&1 ) & slice=$$!; \
+	$(MAKE) --no-print-directory top-gds top-bumps || status=1; \
+	wait $$slice || status=1; \
+	cat build/signoff/slice_run.log; \
 	$(MAKE) --no-print-directory signoff-quad || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 signoff-slice: slice-gds slice-views
-	$(SIGNOFF) run signoff/slc_slice.toml
+	$(SIGNOFF) run -j $(signoff_slice_cores) signoff/slc_slice.toml
 
 signoff-quad: top-gds top-bumps slice-gds slice-views
-	$(SIGNOFF) run signoff/slc_quad.toml
+	$(SIGNOFF) run -j $(signoff_quad_cores) signoff/slc_quad.toml
 
 # the project's own scripts on the final netlists and the sign-off runs' outputs
 own-checks: top-chains

@@ -50,7 +50,11 @@ set test [at_mean_arrival jtag_tck]
 # request ports, north edge
 set request_inputs [get_ports {req*_valid req*_payload[*]}]
 set_input_delay {*}$core -max 450 $request_inputs
-set_input_delay {*}$core -min 0 $request_inputs
+# The slice's timing view holds its port checks as constants, which take its clock tree's delay
+# (up to 300 ps at SS) without the 5% derate that flat timing puts on it, so flat timing reads hold
+# on these inputs 12 to 15 ps worse than sign-off does (run top-17). The flow mode asks these
+# inputs for 20 ps more hold, so that its repair leaves room for that.
+set_input_delay {*}$core -min [expr {$mode eq "flow" ? -20 : 0}] $request_inputs
 set_output_delay {*}$core -max 450 [get_ports req*_ready]
 set_output_delay {*}$core -min 0 [get_ports req*_ready]
 
@@ -106,6 +110,10 @@ if {$mode eq "flow"} {
   # holds scan_en low, where they reach no register. The flow's setup repair at the core period
   # therefore leaves them out, and their hold stays.
   set_false_path -setup -from [get_ports scan_in[*]]
+  # The functional mode times the scan outputs for hold alone (see the functional constraints), so
+  # the flow's setup repair at the core period leaves them out too. Shift mode times them at the
+  # scan clock's period.
+  set_false_path -setup -to [get_ports scan_out[*]]
 }
 
 # resets

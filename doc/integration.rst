@@ -165,7 +165,11 @@ TAP reset         ``jtag_trst_n``, shift mode                    ``jtag_tck``  5
 ================  =============================================  ============  ======  ======
 
 In the functional mode the resets are asynchronous and are only bounded to one
-core cycle. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs
+core cycle. The scan chains are shift-mode ports: in the functional mode
+``scan_in`` reaches no register, and ``scan_out``, which the RTL ties low and
+which then carries the last chain register's value, has a hold budget only. A
+chip that chains ``scan_out`` of one quad into ``scan_in`` of another, or takes
+it to a tester channel, reads it in shift mode alone. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs
 with a 4 fF load. Timing uses 30 ps of setup and 8 ps of hold uncertainty and a
 5% derate (10% on the SRAMs), at SS (0.63 V, 100 C), TT and FF. The SRAM views
 are typical only, so every slack on a path through an SRAM is an estimate.

@@ -417,17 +417,28 @@ Inside the quad, ``clk`` feeds two structures from its port. The slices take a
 trunk of their own along the south strip: a BUFx12f at the port, then one below
 each slice clock pin that drives the next segment east and a BUFx4 for its
 slice. Delay buffers ahead of the three nearer slices bring all four slice pins
-to within 12 ps of the latest. The top's own registers and clock gates take
+to within 12 ps of the latest, and a BUFx12f of its own drives each slice pin,
+since the slice's timing view holds scalar insertion delays and port checks
+taken with a sharp edge at that pin. The top's own registers and clock gates take
 trees from the tree builder in three arms: the west block, the south strip and
 the memory port stage in the south-east corner. Each arm has a root buffer at
 the centre of its loads, fed from the port, with a repeater at least every
-80 um, and the counter SRAMs' clock pins hang on leaves of the west arm. The
+80 um. Each counter SRAM's clock pin has a buffer of its own beside the pin,
+a copy of the nearest west-arm leaf buffer driven from that buffer's input
+net, so that the wire to the SRAM hangs on the level above the leaf. The
 arms are brought to one mean arrival at their registers by delay buffers ahead
 of the earlier roots, first on placement parasitics and again on global-route
 parasitics. The slices' flops, at the slice pin's arrival plus the mean of the
 minimum and maximum insertion delay in the slice's timing view, stand 40 ps
 after the mean of the top's registers, set by delay buffers ahead of the trunk
-or of the arms. ``reg_clk`` is delayed at its root to the same mean arrival. A
+or of the arms. ``reg_clk`` is delayed at its root to the same mean arrival.
+``reg_clk`` and ``jtag_tck`` are split into arms in the same way, since the
+TAP's registers stand both in the west block and beside the BIST in the south
+strip. After routing, the ECO swaps the buffers on a slice's own clock path to a
+faster threshold-voltage flavour, nearest the slice first, until hold into the
+slice, read on extracted parasitics at SS and FF, keeps 5 ps plus 5% of the
+slice's largest insertion delay, while setup into every slice keeps 15 ps plus
+the same. A
 clock gate whose registers lie on port paths is delayed at its clock pin where
 those registers arrive more than 8 ps before the mean of the port registers.
 

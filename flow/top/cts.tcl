@@ -117,6 +117,10 @@ proc split_arms {port} {
 }
 split_arms clk
 split_arms reg_clk
+# The TAP's registers stand in the west block and, beside the BIST, in the south strip under
+# slice 0. In run top-17 one tree over both hung eight of them on a leaf net of 133 um from a
+# buffer in the west block, at 154 ps of clock slew at TT; the test clock gets arms as well.
+split_arms jtag_tck
 detailed_placement
 
 # Levels are balanced across the clock gates, which otherwise drive their registers two or three
@@ -168,8 +172,34 @@ foreach entry $sram_clock_iterms {
   if {$nearest eq ""} {
     utl::error FLW 910 "no register-tree leaf of $original for [[$iterm getInst] getName]"
   }
-  $iterm connect $nearest
-  puts [format "%s/clk (%s) on %s, %.1f um away" [[$iterm getInst] getName] $original [$nearest getName] [ord::dbu_to_microns $distance]]
+  # In run top-16 counter SRAM 1's clock pin hung on its leaf net 57 um from the leaf buffer, and
+  # the 30 register clock pins of that leaf read 141 ps of slew at TT against 60 ps. Each SRAM clock
+  # pin gets a buffer of its own beside the pin, a copy of the leaf buffer driven from the leaf
+  # buffer's input net, so that the long wire hangs on the level above, whose buffer drives fewer
+  # and stronger loads.
+  foreach leaf_iterm [$nearest getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set driver [$leaf_iterm getInst]
+    }
+  }
+  regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _ sram_name
+  set sibling [odb::dbInst_create $block [$driver getMaster] ${sram_name}_clock_buffer]
+  set sibling_net [odb::dbNet_create $block ${sram_name}_clock]
+  $sibling_net setSigType CLOCK
+  [$sibling findITerm A] connect [[$driver findITerm A] getNet]
+  [$sibling findITerm Y] connect $sibling_net
+  $iterm connect $sibling_net
+  # beside the pin, outside the SRAM's edge that carries it; legalization moves it into a row
+  set sram_box [[$iterm getInst] getBBox]
+  if {[$box xMin] - [$sram_box xMin] < [$sram_box xMax] - [$box xMax]} {
+    set pin_x [expr {max([$core_box xMin], [$sram_box xMin] - [ord::microns_to_dbu 1.0] - [[$driver getMaster] getWidth])}]
+  } else {
+    set pin_x [expr {min([$core_box xMax] - [[$driver getMaster] getWidth], [$sram_box xMax] + [ord::microns_to_dbu 1.0])}]
+  }
+  $sibling setLocation $pin_x [$box yMin]
+  $sibling setPlacementStatus PLACED
+  puts [format "%s/clk (%s) on %s, a copy of %s, whose net is %.1f um away" [[$iterm getInst] getName] $original \
+    [$sibling getName] [$driver getName] [ord::dbu_to_microns $distance]]
 }
 
 
@@ -243,6 +273,23 @@ foreach inst [macros_of slc_slice] {
   set iterm [$inst findITerm clk]
   lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] x y
   delay_loads [list $iterm] [$inst getName]_clock_delay $x $y "slice_pin_arrival $inst" [expr {$latest + 6}]
+}
+
+# The slice's timing view holds scalar clock insertions and port checks, taken with a sharp edge at
+# its clock pin, so they are right only where the pin is driven hard. In run top-16 a BUFx4 drove
+# each pin (17 fF) with 64 ps of slew at SS, the slice's first clock buffer was 16 ps slower than
+# its view allows, and flat timing read hold on the request inputs about 15 ps worse than sign-off
+# did. Each slice pin is driven by a BUFx12f of its own, beside the last delay buffer.
+foreach inst [macros_of slc_slice] {
+  set iterm [$inst findITerm clk]
+  set source [$iterm getNet]
+  lassign [[[$source getFirstOutput] getInst] getLocation] x y
+  set drive [place_buffer [$inst getName]_clock_drive BUFx12f_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set net [clock_net [$inst getName]_clock_drive_net]
+  $iterm disconnect
+  $iterm connect $net
+  [$drive findITerm A] connect $source
+  [$drive findITerm Y] connect $net
 }
 
 set ::clock_tree_built 1

@@ -38,8 +38,8 @@ proc buffers_ahead {root prefix count} {
 
 # The tree is balanced again on global-route parasitics, which the arms read 48 ps apart in run
 # top-13. The arms also grow by more than the slices' trunk, and the slices' request inputs lost
-# 130 ps to that in trial top-16. From one reading, the slices' flops are brought to 40 ps after the
-# core's new mean, the latest arm's, by buffers ahead of the trunk, and the other arms and the
+# 130 ps to that in trial top-16. From one reading, the slices' flops are brought to their lag
+# after the core's new mean, the latest arm's, by buffers ahead of the trunk, and the other arms and the
 # register clock to the latest by buffers ahead of their roots. The design is then routed again.
 # The estimate from global routes leaves the new buffers' nets marked stale, and the repairs below
 # then stop with EST-0104, so a placement estimate clears them first.
@@ -63,7 +63,12 @@ foreach arm {west south east} {
     set core [expr {max($core, [mean_arrival [registers_behind [$root findITerm A]]])}]
   }
 }
-set count [expr {int(round(($core + 6.0 + 40.0 - $slices) / 24.0))}]
+# Extraction after routing read the arms' registers 29 ps earlier at SS than this estimate, and slice
+# 3's clock pin 9 ps later (run top-17), so the slices' flops stood about 38 ps later than set here,
+# and the request inputs into the slices missed hold. The 40 ps that the slices should keep after
+# routing are therefore set as 2 ps here.
+set slice_lag_estimate 2.0
+set count [expr {int(round(($core + 6.0 + $slice_lag_estimate - $slices) / 24.0))}]
 puts [format "slice flops %.1f ps, core clock registers %.1f ps: %d buffers ahead of the trunk" $slices $core $count]
 set register_root [$block findInst reg_clk_west_arm]
 set register_mean [mean_arrival [registers_behind [$register_root findITerm A]]]

@@ -96,12 +96,18 @@ proc move_out_of_channels {} {
 # Registers behind a clock pin, through buffers and clock gates.
 proc registers_behind {iterm} {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  set master [$inst getMaster]
+  if {[$master findMTerm SI] ne "NULL"} {
     return [list $inst]
   }
   set output [$inst findITerm GCLK]
   if {$output eq "NULL"} {
     set output [$inst findITerm Y]
+  }
+  # a register without scan (the TAP's, a synchronizer's first stage) has a clock pin and no
+  # buffer or gate output
+  if {$output eq "NULL" && [$master findMTerm CLK] ne "NULL" && ![$master isBlock]} {
+    return [list $inst]
   }
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     return {}
@@ -156,13 +162,17 @@ proc delay_loads {loads prefix x y measure target {estimate {estimate_parasitics
 # may not be estimated again until the buffers are routed.
 proc balance_arms {{estimate {}}} {
   set block [ord::get_db_block]
-  foreach port {clk reg_clk} {
+  foreach port {clk reg_clk jtag_tck} {
     set means [dict create]
     set registers [dict create]
     foreach arm {west south east} {
       set root [$block findInst ${port}_${arm}_arm]
       if {$root ne "NULL"} {
-        dict set registers $arm [registers_behind [$root findITerm A]]
+        set behind [registers_behind [$root findITerm A]]
+        if {![llength $behind]} {
+          utl::error FLW 912 "no register behind the $arm arm of $port"
+        }
+        dict set registers $arm $behind
         dict set means $arm [mean_arrival [dict get $registers $arm]]
         puts [format "%s: %s arm %.1f ps" $port $arm [dict get $means $arm]]
       }
