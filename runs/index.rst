@@ -303,10 +303,40 @@ count of violations left.
      - 0
      - 3,682.2
      - 30,577
+   * - top-17
+     - top
+     - scan outputs' setup budget to shift mode, SRAM and slice clock pin buffers, routed, ECO, GDS, sign-off
+     - -7.7 (sign-off, SS, ``mem_ready``)
+     - -112.5
+     - -27.1 (sign-off, SS)
+     - 0
+     - 0
+     - 3,624.1
+     - 30,024
+   * - top-18
+     - top
+     - TAP clock arms, request-input hold in the flow mode, slice lag set for the estimate, slice clock swaps in the ECO, routed, GDS, sign-off
+     - -1.2 (sign-off, SS, ``mem_ready``)
+     - -1.2
+     - +18.6 (sign-off, SS); +8.4 (FF)
+     - 0
+     - 0
+     - 3,574.5
+     - 29,311
+   * - top-19
+     - top
+     - top-18's routed layout, ECO with clock slew swaps and a second setup pass, GDS, sign-off
+     - -1.2 (sign-off, SS, ``mem_ready``)
+     - -1.2
+     - +18.6 (sign-off, SS); +8.4 (FF)
+     - 0
+     - 0
+     - 3,574.5
+     - 29,311
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
-(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-13 and top-9 to top-16,
+(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-13 and top-9 to top-19,
 the top grid study and the ECO trials).
 
 .. _slice_place.rst: slice_place.rst

@@ -2,19 +2,19 @@ name,figure,value
 slc_quad,bench_hit_latency_cycles,5
 slc_quad,bench_lookups_per_kcycle,3649
 slc_quad,bench_memory_requests_per_kcycle,676
-slc_quad,cell_area_um2,3682.22
+slc_quad,cell_area_um2,3574.49
 slc_quad,core_area_um2,111883
 slc_quad,die_area_um2,113421
-slc_quad,excepted_endpoints,181
-slc_quad,exceptions,12
-slc_quad,hold_slack_ns,-0.002896
+slc_quad,excepted_endpoints,221
+slc_quad,exceptions,13
+slc_quad,hold_slack_ns,0.008419
 slc_quad,max_delays_ns,11
 slc_quad,period_ns,1
-slc_quad,power_mw,242.342
-slc_quad,setup_slack_ns,-0.100923
+slc_quad,power_mw,242.31
+slc_quad,setup_slack_ns,-0.001175
 slc_quad,synth_cells,24167
-slc_quad,timed_endpoints,12527
-slc_quad,wire_length_um,302682
+slc_quad,timed_endpoints,12487
+slc_quad,wire_length_um,297803
 slc_slice,bench_hit_latency_cycles,5
 slc_slice,bench_lookups_per_kcycle,3649
 slc_slice,bench_memory_requests_per_kcycle,676

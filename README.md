@@ -11,14 +11,16 @@ access port), with 26 SRAM macros in all.
 ![routed quad](runs/top_gds.png)
 
 The slice is signed off: its whole sign-off run reads SIGNOFF PASS (run
-slice-13). The quad is not signed off: run top-16 reads SIGNOFF OPEN (28 checks pass; slack and clocks open),
-with the misses listed under Open and in `signoff/pending`. No release has been
-made.
+slice-13). The quad is not signed off: run top-19 passes 28 checks and
+leaves one setup endpoint 1.2 ps short at SS (slack open), listed under Open
+and in `signoff/pending`; its whole run read SIGNOFF FAIL on a pending row of
+the clock check that had nothing left under it, which was then removed. No
+release has been made.
 
 ## Targets and results
 
-Slice figures come from run slice-13 and quad figures from run top-16: the RTL
-of commit `0dcc269` and the flow of commit `38e4a2d`, built by `make
+Slice figures come from run slice-13 and quad figures from run top-19: the RTL
+of commit `0dcc269` and the flow of commit `be0e9d6`, built by `make
 slice-views slice-gds` and then `make top-gds top-bumps`, and signed off by
 `signoff run --record` at each level. The slice was rebuilt from its scan
 insertion on, on the kept synthesis of the same RTL; the top from synthesis. The SRAM timing views are typical-only, so every
@@ -31,22 +33,20 @@ recorded in [runs/closure.rst](runs/closure.rst).
 | hit response | at most 6 cycles | 5 cycles | bench run `sustained` |
 | slice setup, SS / TT / FF, functional mode | at least 0 | +12.1 / +140.1 / +205.2 ps | sign-off, slice-13 |
 | slice hold, SS / TT / FF, both modes | at least 0 | +19.1 / +17.8 / +9.9 ps | sign-off, slice-13 |
-| quad register setup, SS / TT / FF, functional mode | at least 0 | +1.5 / +96.9 / +145.5 ps (`mem_ready` into the memory port stage) | sign-off, top-16 |
-| quad output setup, SS / TT / FF, functional mode | at least 0 | **-100.9** / +28.5 / +100.9 ps (15 endpoints, the slices' `scan_out`) | sign-off, top-16 |
-| quad hold, SS / TT / FF, functional mode | at least 0 | **-2.9** / +2.6 / +3.5 ps (4 request inputs into slice 0) | sign-off, top-16 |
-| quad hold, SS / TT / FF, shift mode | at least 0 | **-2.9 / -1.2** / +3.5 ps (request and scan inputs into slice 0) | sign-off, top-16 |
-| shift mode setup at SS, slice / quad | at least 0 | +249.1 / +406.9 ps | sign-off |
-| flat timing across the hierarchy | at least 0 | functional setup **-89.9 ps** at SS (`mem_ready` into the memory port stage), hold +5.4 ps at SS and +6.2 ps at FF; shift mode passes | `scripts/flat_sta.py`, top-16 with slice-13 |
+| quad setup, SS / TT / FF, functional mode | at least 0 | **-1.2** / +98.5 / +138.9 ps (one endpoint: `mem_ready` into the memory port stage); outputs +20.9 ps at SS | sign-off, top-19 |
+| quad hold, SS / TT / FF, both modes | at least 0 | +18.6 / +14.9 / +8.4 ps | sign-off, top-19 |
+| shift mode setup at SS, slice / quad | at least 0 | +249.1 / +414.8 ps | sign-off |
+| flat timing across the hierarchy | at least 0 | functional setup **-1.2 ps** at SS (the same endpoint), hold +18.6 ps at SS and +8.4 ps at FF; shift mode passes | `scripts/flat_sta.py`, top-19 with slice-13 |
 | static IR drop at the virus power, VDD / VSS | slice 0.6%, top 1.8% | slice 0.476% / 0.557%; top 1.501% / 1.520% | sign-off |
-| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | top alone (limit 2.25%): nominal phase 1.86% / 1.86%, swapped 1.84% / 1.84%; stacked with the slice: nominal 2.45% / 2.55%, swapped 2.44% / 2.54% | `scripts/ir_phases.py`, top-16 with slice-13 |
+| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | top alone (limit 2.25%): nominal phase 1.86% / 1.86%, swapped 1.84% / 1.84%; stacked with the slice: nominal 2.45% / 2.55%, swapped 2.44% / 2.54% | `scripts/ir_phases.py`, top-19 with slice-13 |
 | power under the virus | | slice 56.6 mW, quad 242.3 mW | sign-off |
-| clock slew at TT | 60 ps | slice 47.1 ps; top **141.0 ps** on 30 of 2,754 pins | sign-off |
-| port register skew on `clk` at SS | 50 ps | slice 26.5 ps, top 49.1 ps | sign-off |
-| signal slew | 320 ps | slice 293.9 ps, top 285.0 ps | sign-off |
+| clock slew at TT | 60 ps | slice 47.1 ps; top 58.1 ps | sign-off |
+| port register skew on `clk` at SS | 50 ps | slice 26.5 ps, top 45.3 ps | sign-off |
+| signal slew | 320 ps | slice 293.9 ps, top under 320 ps (passes) | sign-off |
 | DRC, LVS, equivalence, gate-level bench, macros, grid | clean | pass at both levels | sign-off |
 | outline | slice 21,400 um2, quad 113,500 um2 | slice 104.22 x 205.20 um (21,386 um2), quad 476.28 x 238.14 um (113,421 um2) | sign-off goals |
-| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,847 / 30,449; top's own 24,167 / 30,577; quad 152,373 placed | sign-off, `scripts/slvt_share.py` |
-| SLVT share of cells | at most 32% | slice 12.59%, top's own 3.49%, quad 10.76% | `scripts/slvt_share.py` |
+| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,847 / 30,449; top's own 24,167 / 29,311; quad 151,107 placed | sign-off, `scripts/slvt_share.py` |
+| SLVT share of cells | at most 32% | slice 12.59%, top's own 2.58%, quad 10.65% | `scripts/slvt_share.py` |
 | scan | every flop but the TAP and the synchronizers' first stages | slice 3,997 flops on 8 chains, quad 40 chains of 300 to 500 flops; shift simulation passes | `scripts/scan_shift.py` |
 | no unknown control output after reset | none | none on RTL and on both routed netlists | `scripts/reset_xcheck.sh` |
 | coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.32% / 99.78% and 99.29% | sign-off |
@@ -75,24 +75,22 @@ message; the RTL of `0dcc269` is the frozen RTL now.
 
 Open:
 
-- Quad output setup in the functional mode: -100.9 ps at SS on the slices'
-  `scan_out` ports. A slice's last chain flop reaches the west edge across 360
-  to 440 um of the south strip inside a 500 ps output budget.
-- The top's clock insertion is about 600 ps at SS, so the 5% derates take
-  about 60 ps from every port path, and `mem_ready` into the memory port stage
-  meets setup by 1.5 ps at SS only. Flat timing reads -89.9 ps on that path,
-  because it takes the input budget from the mean of every `clk` register, the
-  slices' flops included, which stand 40 ps after the top's own by design.
-- Hold at SS of 2.9 ps on four request inputs into slice 0 (and 1.2 ps at TT
-  on one scan input in shift mode): the ECO judges register-to-register hold
-  only.
-- Clock slew at the top: 141.0 ps at TT on the leaf that also drives counter
-  SRAM 1's clock pin, 57 um from its buffer.
+- Quad setup at SS: `mem_ready` into the memory port stage misses by 1.2 ps
+  on one endpoint (run top-19). The top's clock insertion is about 610 ps at
+  SS, so the 5% derates take about 60 ps from every port path, and the
+  `mem_ready` window is narrow at both ends: its fanout needs hold at FF. The
+  ECO's session loads both corners and picks one reference register for both,
+  and reads this endpoint at 5 ps or more, so its setup swaps leave it. Flat
+  timing reads the same endpoint.
+- Routing still moves the request inputs into the slices by about 30 ps at SS
+  against the global-route estimate, which puts the top's arms late; the ECO
+  takes it back by swapping the slices' own clock buffers to a faster flavour,
+  which leaves the request inputs 21.9 ps of setup at SS.
 - The slice's IR drop keeps 7% of its 0.6% share on VSS, short of the 10% aimed
   at; its peak is the buffer that drives the east tag SRAMs' clock pins.
-- No electrical repair follows detailed routing at either level; the ECO swaps
-  threshold-voltage flavours only. Slew now passes on margins set before
-  routing.
+- The ECO of both levels swaps threshold-voltage flavours only, the top's also
+  on slew after routing; a trial with buffers and an incremental route on the
+  top's routed database stopped with DRT-1231 (runs/closure.rst).
 - The release (one `make signoff` from a clean checkout at the release commit)
   has not been run.
 
