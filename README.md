@@ -14,8 +14,9 @@ The slice is signed off: its whole sign-off run reads SIGNOFF PASS (run
 slice-13). The quad is not signed off: run top-19 passes 28 checks and
 leaves one setup endpoint 1.2 ps short at SS (slack open), listed under Open
 and in `signoff/pending`; its whole run read SIGNOFF FAIL on a pending row of
-the clock check that had nothing left under it, which was then removed. No
-release has been made.
+the clock check that had nothing left under it, which was then removed, and
+the clock and slack checks alone, run again on the same layout in a folder of
+their own, read clocks passed and slack open. No release has been made.
 
 ## Targets and results
 
