@@ -64,7 +64,7 @@ nominal phase the bump at (25, 25) um is VDD, and at the swapped phase VSS.
 
 The limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the
 virus power itself. It is shared 1.8% to the top, measured from the bumps, and
-0.6% to the slice, measured from its supply pins. The virus power of run top-19
+0.6% to the slice, measured from its supply pins. The virus power of run top-20
 is 242.3 mW at TT (about 346 mA at 0.7 V), made of four slices at 56.6 mW and
 15.9 mW of the top's own logic and counter SRAMs. SRAM power in the IR analysis
 is a fixed figure per macro from the specification (5 mW for each tag and
@@ -74,9 +74,9 @@ figures are estimates.
 =======================================================  ======  ======  =====
 Static IR drop                                           VDD     VSS     Limit
 =======================================================  ======  ======  =====
-Top, virus power, nominal phase (sign-off, top-19)       1.501%  1.520%  1.8%
-Top, 1.25 times, nominal phase (own script, top-19)      1.86%   1.86%   2.25%
-Top, 1.25 times, swapped phase (own script, top-19)      1.84%   1.84%   2.25%
+Top, virus power, nominal phase (sign-off, top-20)       1.501%  1.520%  1.8%
+Top, 1.25 times, nominal phase (own script, top-20)      1.86%   1.86%   2.25%
+Top, 1.25 times, swapped phase (own script, top-20)      1.84%   1.84%   2.25%
 Slice, virus power, from its pins (sign-off, slice-13)   0.476%  0.557%  0.6%
 Stack, 1.25 times, worse phase (own script)              2.45%   2.55%   3%
 =======================================================  ======  ======  =====
@@ -201,7 +201,7 @@ All flip-flops are on scan chains except the TAP and the first stages of the
 synchronizers (84 flops in the top, none in a slice). The chain list that the
 flow writes gives, for each chain, its index, clock, scan ports, the slice it
 runs through, its length and its flops in order from ``scan_in``. The counts
-below are those of runs top-16 to top-19.
+below are those of runs top-16 to top-20.
 
 ==========  ================  ===========  ========  =======  =============
 Chains      Run through       Clock        Length    Inverts  Flops
@@ -269,13 +269,18 @@ and times the quad's slow model against the flat netlist at its ports.
 Known limits
 ------------
 
-The slice is signed off (run slice-13, SIGNOFF PASS). The quad is not (run
-top-19). Its figures are the latest and will be replaced by those of the
-release run. The open items are these:
+The slice is signed off (run slice-13) and the quad too (run top-20): each
+whole sign-off run reads SIGNOFF PASS. The limits that integration should know
+are these:
 
-* ``mem_ready`` into the memory port stage misses setup by 1.2 ps at SS on one
-  endpoint (``u_memory_port/mem_payload[25]``). The top's clock insertion is
-  about 610 ps at SS, so the 5% derates take about 60 ps from each port path,
-  and ``mem_ready``'s fanout needs hold buffers at FF. Flat timing reads the
-  same endpoint at -1.2 ps; everything else passes there, hold and shift mode
-  included.
+* The quad's margins are thin. Setup at SS is +5.0 ps (functional mode; the
+  memory port's ``mem_ready`` reads +5.8 ps) and hold at FF +8.4 ps. The top's
+  clock insertion is about 610 ps at SS, so the 5% derates take about 60 ps
+  from each port path; the port budgets in this document leave no room for a
+  larger insertion at the chip's clock root than the quad's own.
+* Flat timing across the hierarchy reads functional setup +2.0 ps at SS and
+  hold +18.6 ps at SS and +8.4 ps at FF (run top-20 with slice-13): a slice's
+  timing view differs from its flat netlist by a few picoseconds at the ports.
+* The SRAM timing views are typical only (10% derate in place of 5%), and the
+  SRAMs' power is a fixed figure from the specification, so every slack,
+  power and IR figure that touches an SRAM is an estimate.

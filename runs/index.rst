@@ -333,10 +333,20 @@ count of violations left.
      - 0
      - 3,574.5
      - 29,311
+   * - top-20
+     - top
+     - top-19's ECO database, setup ECO one corner a session with the parasitics read first, GDS, sign-off: SIGNOFF PASS
+     - +5.0 (sign-off, SS)
+     - 0
+     - +18.6 (sign-off, SS); +8.4 (FF)
+     - 0
+     - 0
+     - 3,574.5
+     - 29,311
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
-(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-13 and top-9 to top-19,
+(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-13 and top-9 to top-20,
 the top grid study and the ECO trials).
 
 .. _slice_place.rst: slice_place.rst

@@ -11,7 +11,7 @@ slc_quad,hold_slack_ns,0.008419
 slc_quad,max_delays_ns,11
 slc_quad,period_ns,1
 slc_quad,power_mw,242.31
-slc_quad,setup_slack_ns,-0.001175
+slc_quad,setup_slack_ns,0.005045
 slc_quad,synth_cells,24167
 slc_quad,timed_endpoints,12487
 slc_quad,wire_length_um,297803

@@ -10,21 +10,20 @@ access port), with 26 SRAM macros in all.
 
 ![routed quad](runs/top_gds.png)
 
-The slice is signed off: its whole sign-off run reads SIGNOFF PASS (run
-slice-13). The quad is not signed off: run top-19 passes 28 checks and
-leaves one setup endpoint 1.2 ps short at SS (slack open), listed under Open
-and in `signoff/pending`; its whole run read SIGNOFF FAIL on a pending row of
-the clock check that had nothing left under it, which was then removed, and
-the clock and slack checks alone, run again on the same layout in a folder of
-their own, read clocks passed and slack open. No release has been made.
+Both levels are signed off: the whole sign-off run reads SIGNOFF PASS for the
+slice (run slice-13) and for the quad (run top-20, at commit `699fb09`). The
+release run (one `make signoff` from a clean checkout) has not been recorded
+yet.
 
 ## Targets and results
 
-Slice figures come from run slice-13 and quad figures from run top-19: the RTL
-of commit `0dcc269` and the flow of commit `be0e9d6`, built by `make
-slice-views slice-gds` and then `make top-gds top-bumps`, and signed off by
-`signoff run --record` at each level. The slice was rebuilt from its scan
-insertion on, on the kept synthesis of the same RTL; the top from synthesis. The SRAM timing views are typical-only, so every
+Slice figures come from run slice-13 and quad figures from run top-20. Slice-13
+is the RTL of commit `0dcc269` on the flow of commit `be0e9d6`, built by `make
+slice-views slice-gds` (from its scan insertion on, on the kept synthesis of
+the same RTL). Top-20 is the same RTL built by `make top-gds top-bumps`: from
+synthesis to the ECO on the flow of `be0e9d6` (run top-19), and from the new
+one-corner setup ECO on with the flow of `699fb09`. Each level was signed off
+by `signoff run --record`. The SRAM timing views are typical-only, so every
 slack is an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and
 recorded in [runs/closure.rst](runs/closure.rst).
 
@@ -34,16 +33,16 @@ recorded in [runs/closure.rst](runs/closure.rst).
 | hit response | at most 6 cycles | 5 cycles | bench run `sustained` |
 | slice setup, SS / TT / FF, functional mode | at least 0 | +12.1 / +140.1 / +205.2 ps | sign-off, slice-13 |
 | slice hold, SS / TT / FF, both modes | at least 0 | +19.1 / +17.8 / +9.9 ps | sign-off, slice-13 |
-| quad setup, SS / TT / FF, functional mode | at least 0 | **-1.2** / +98.5 / +138.9 ps (one endpoint: `mem_ready` into the memory port stage); outputs +20.9 ps at SS | sign-off, top-19 |
-| quad hold, SS / TT / FF, both modes | at least 0 | +18.6 / +14.9 / +8.4 ps | sign-off, top-19 |
+| quad setup, SS / TT / FF, functional mode | at least 0 | +5.0 / +98.5 / +138.9 ps (`mem_ready` into the memory port stage +5.8 ps at SS); outputs +20.9 ps at SS | sign-off, top-20 |
+| quad hold, SS / TT / FF, both modes | at least 0 | +18.6 / +14.9 / +8.4 ps | sign-off, top-20 |
 | shift mode setup at SS, slice / quad | at least 0 | +249.1 / +414.8 ps | sign-off |
-| flat timing across the hierarchy | at least 0 | functional setup **-1.2 ps** at SS (the same endpoint), hold +18.6 ps at SS and +8.4 ps at FF; shift mode passes | `scripts/flat_sta.py`, top-19 with slice-13 |
+| flat timing across the hierarchy | at least 0 | functional setup +2.0 ps at SS and +139.0 ps at FF, hold +18.6 ps at SS and +8.4 ps at FF; shift mode passes | `scripts/flat_sta.py`, top-20 with slice-13 |
 | static IR drop at the virus power, VDD / VSS | slice 0.6%, top 1.8% | slice 0.476% / 0.557%; top 1.501% / 1.520% | sign-off |
-| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | top alone (limit 2.25%): nominal phase 1.86% / 1.86%, swapped 1.84% / 1.84%; stacked with the slice: nominal 2.45% / 2.55%, swapped 2.44% / 2.54% | `scripts/ir_phases.py`, top-19 with slice-13 |
+| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | top alone (limit 2.25%): nominal phase 1.86% / 1.86%, swapped 1.84% / 1.84%; stacked with the slice: nominal 2.45% / 2.55%, swapped 2.44% / 2.54% | `scripts/ir_phases.py`, top-20 with slice-13 |
 | power under the virus | | slice 56.6 mW, quad 242.3 mW | sign-off |
 | clock slew at TT | 60 ps | slice 47.1 ps; top 58.1 ps | sign-off |
 | port register skew on `clk` at SS | 50 ps | slice 26.5 ps, top 45.3 ps | sign-off |
-| signal slew | 320 ps | slice 293.9 ps, top under 320 ps (passes) | sign-off |
+| signal slew | 320 ps | slice 293.9 ps, top 296.5 ps | sign-off |
 | DRC, LVS, equivalence, gate-level bench, macros, grid | clean | pass at both levels | sign-off |
 | outline | slice 21,400 um2, quad 113,500 um2 | slice 104.22 x 205.20 um (21,386 um2), quad 476.28 x 238.14 um (113,421 um2) | sign-off goals |
 | cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,847 / 30,449; top's own 24,167 / 29,311; quad 151,107 placed | sign-off, `scripts/slvt_share.py` |
@@ -66,8 +65,8 @@ scan shift simulation (`scripts/scan_shift.py`), four-state reset check
 (`scripts/reset_xcheck.sh`), flat timing (`scripts/flat_sta.py`), SLVT share
 (`scripts/slvt_share.py`), IR drop at both bump phases and stacked over both
 levels (`scripts/ir_phases.py`), IR maps (`scripts/ir_map.py`) and cells by
-unit (`scripts/cells_by_unit.py`). The slice (run slice-13) passes every
-sign-off check.
+unit (`scripts/cells_by_unit.py`). The slice (run slice-13) and the quad (run
+top-20) pass every sign-off check, and every own script passes on them.
 
 RTL freeze: the RTL of commit `096973b` was frozen. The memory port stage
 (`dc82c5a`) and the bandwidth unit's return to per-class charging (`0dcc269`)
@@ -76,13 +75,16 @@ message; the RTL of `0dcc269` is the frozen RTL now.
 
 Open:
 
-- Quad setup at SS: `mem_ready` into the memory port stage misses by 1.2 ps
-  on one endpoint (run top-19). The top's clock insertion is about 610 ps at
-  SS, so the 5% derates take about 60 ps from every port path, and the
-  `mem_ready` window is narrow at both ends: its fanout needs hold at FF. The
-  ECO's session loads both corners and picks one reference register for both,
-  and reads this endpoint at 5 ps or more, so its setup swaps leave it. Flat
-  timing reads the same endpoint.
+- The quad's timing margins are thin: setup +5.0 ps at SS, hold +8.4 ps at FF
+  (run top-20). The top's clock insertion is about 610 ps at SS, so the 5%
+  derates take about 60 ps from every port path; the insertion-delay work
+  (clock nets on upper layers with their own rule, stronger trunk drivers) has
+  not been done, and the slice's port budgets have not been derived again from
+  the top's.
+- The top's ECO (`flow/top/eco.tcl`) still reads the constraints before the
+  routed parasitics, so its port budgets follow a register picked without wire
+  delay; the one-corner setup ECO after it (`flow/top/eco_corners.tcl`) reads
+  them in sign-off's order.
 - Routing still moves the request inputs into the slices by about 30 ps at SS
   against the global-route estimate, which puts the top's arms late; the ECO
   takes it back by swapping the slices' own clock buffers to a faster flavour,
@@ -93,7 +95,7 @@ Open:
   on slew after routing; a trial with buffers and an incremental route on the
   top's routed database stopped with DRT-1231 (runs/closure.rst).
 - The release (one `make signoff` from a clean checkout at the release commit)
-  has not been run.
+  has not been recorded.
 
 Known weaknesses:
 
@@ -133,7 +135,7 @@ model`), Python 3.11 with pytest and NumPy.
 `DESIGN_typical.lib` and `DESIGN_fast.lib` (one session a corner, functional
 mode), `DESIGN.v`, `DESIGN.spef` (the kit's rules have one extraction corner)
 and `DESIGN_MODE_CORNER.sdc` for the modes `func` and `shift`. They come from
-the best routed databases, and the quad's is not signed off. The integration
+the signed-off routed databases. The integration
 notes tell how to read them.
 
 `build/` holds every result and is not committed. Documents are in `doc/`
