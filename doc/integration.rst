@@ -266,6 +266,32 @@ time each port from the clock pin, with the insertion delay inside their arcs,
 and their SRAM arcs are estimates. ``make handoff-read`` reads each view back
 and times the quad's slow model against the flat netlist at its ports.
 
+On run top-20 the quad's slow model, read back with the constraints of the
+functional mode and the mean clock arrival (``clk`` 610.9 ps, ``reg_clk``
+651.4 ps) moved to the ports' side, read these worst slacks against the flat
+netlist with its SPEF at SS (model minus flat, ps):
+
+==========  =======  =============  ============
+Ports       Side     Setup          Hold
+==========  =======  =============  ============
+AXI         input    +84.4          +81.2
+AXI         output   -34.8          -22.7
+commands    output   -28.4          -33.8
+memory      input    +81.0          +90.8
+memory      output   -28.2          -26.0
+requests    input    +71.2          +85.3
+requests    output   -28.4          +65.3
+throttles   output   -28.4          -27.9
+==========  =======  =============  ============
+
+The model is optimistic by 71 to 91 ps on the inputs and pessimistic by 23 to
+35 ps on the outputs (one exception, the request outputs' hold). Flat timing
+puts the 5% derates on the quad's own clock tree and picks the register at
+the mean arrival, and the model holds one clock-to-port arc with neither. The
+chip's timing should therefore take the quad's ports from the flat netlist and
+its SPEF; where it uses the model, it should take 85 ps from every input's
+setup slack and 91 ps from its hold slack.
+
 Known limits
 ------------
 

@@ -3,8 +3,10 @@ formal_build := build/formal
 .PHONY: model
 model: $(formal_build)/slc_messages.pass $(formal_build)/slc_pipeline.pass
 
+# rumur is Debian's package of that name; a machine without it gets it here
 $(formal_build)/%.c: formal/%.m
 	@mkdir -p $(formal_build)
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	rumur --threads 4 --output $@ $<
 
 $(formal_build)/%: $(formal_build)/%.c
