@@ -32,10 +32,10 @@ Levels
      - ``slc_quad``
      - one
      - 24,167 of its own
-     - 30,577 of its own
+     - 29,311 of its own
 
 Cell counts are standard cells without taps, fill or macros, as placed in runs
-slice-13 and top-16. The plan was 22,000 cells for a slice and 12,000 for the
+slice-13 and top-20. The plan was 22,000 cells for a slice and 12,000 for the
 top's own logic.
 
 The slice is instantiated without parameter overrides. Its tracker size is the

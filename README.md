@@ -84,7 +84,9 @@ Open:
 - The top's ECO (`flow/top/eco.tcl`) still reads the constraints before the
   routed parasitics, so its port budgets follow a register picked without wire
   delay; the one-corner setup ECO after it (`flow/top/eco_corners.tcl`) reads
-  them in sign-off's order.
+  them in sign-off's order. A trial with the order changed in the ECO too left
+  functional hold at FF 1.9 ps lower (+6.5 ps) and setup the same
+  (runs/closure.rst), so the ECO keeps its order for now.
 - Routing still moves the request inputs into the slices by about 30 ps at SS
   against the global-route estimate, which puts the top's arms late; the ECO
   takes it back by swapping the slices' own clock buffers to a faster flavour,
