@@ -78,12 +78,12 @@ $(slice_build)/2_6_power.odb: $(slice_stamps)/power.hash
 	$(call slice_openroad,power,$(slice_flow)/power.tcl)
 
 # global placement, repair and legalization
-$(eval $(call slice_stamp,place,$(slice_build)/2_6_power.odb $(slice_settings) $(slice_sdc) $(slice_flow)/place.tcl $(slice_common)/open.tcl $(slice_common)/scan_stitch.tcl,$(slice_tools)))
+$(eval $(call slice_stamp,place,$(slice_build)/2_6_power.odb $(slice_settings) $(slice_sdc) $(slice_flow)/place.tcl $(slice_common)/open.tcl $(slice_common)/scan_stitch.tcl $(slice_common)/mirror.tcl,$(slice_tools)))
 $(slice_build)/3_place.odb: $(slice_stamps)/place.hash
 	$(call slice_openroad,place,$(slice_flow)/place.tcl)
 
 # clock tree, with hold repair at the fast corner
-$(eval $(call slice_stamp,cts,$(slice_build)/3_place.odb $(slice_settings) $(slice_sdc) $(slice_flow)/cts.tcl $(slice_common)/open.tcl,$(slice_tools)))
+$(eval $(call slice_stamp,cts,$(slice_build)/3_place.odb $(slice_settings) $(slice_sdc) $(slice_flow)/cts.tcl $(slice_common)/open.tcl $(slice_common)/mirror.tcl,$(slice_tools)))
 $(slice_build)/4_cts.odb: $(slice_stamps)/cts.hash
 	$(call slice_openroad,cts,$(slice_flow)/cts.tcl)
 

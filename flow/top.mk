@@ -80,11 +80,11 @@ $(eval $(call top_stage,pdn,$(top_build)/2_4_taps.odb,$(top_build)/2_5_pdn.odb,)
 $(eval $(call top_stage,scan,$(top_build)/2_5_pdn.odb,$(top_build)/2_6_scan.odb,$(top_sdc)))
 
 # global placement, scan stitching, repair and legalization
-$(eval $(call top_stage,place,$(top_build)/2_6_scan.odb,$(top_build)/3_place.odb,$(top_sdc) $(top_common)/scan_stitch.tcl $(top_slice_views)/slc_slice_slow.lib))
+$(eval $(call top_stage,place,$(top_build)/2_6_scan.odb,$(top_build)/3_place.odb,$(top_sdc) $(top_common)/scan_stitch.tcl $(top_common)/mirror.tcl $(top_slice_views)/slc_slice_slow.lib))
 
 # clock trees, global and detailed routing
 top_slice_lib = $(top_slice_views)/slc_slice_slow.lib $(top_slice_views)/slc_slice_fast.lib
-$(eval $(call top_stage,cts,$(top_build)/3_place.odb,$(top_build)/4_cts.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_slice_lib)))
+$(eval $(call top_stage,cts,$(top_build)/3_place.odb,$(top_build)/4_cts.odb,$(top_sdc) $(top_common)/mirror.tcl $(top_flow)/corners.tcl $(top_slice_lib)))
 $(eval $(call top_stage,groute,$(top_build)/4_cts.odb,$(top_build)/5_1_groute.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_slice_lib)))
 $(eval $(call top_stage,droute,$(top_build)/5_1_groute.odb,$(top_build)/5_2_droute.odb,))
 $(eval $(call top_stage,eco,$(top_build)/5_2_droute.odb,$(top_build)/5_3_eco.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_common)/hold_swap.tcl $(top_common)/setup_swap.tcl $(top_slice_lib)))

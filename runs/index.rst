@@ -343,11 +343,33 @@ count of violations left.
      - 0
      - 3,574.5
      - 29,311
+   * - release-a6c121c slice
+     - slice
+     - clean-checkout build from synthesis, GDS, sign-off: SIGNOFF PASS
+     - +9.3 (sign-off, SS)
+     - 0
+     - +21.9 (sign-off, SS); +8.7 (FF)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - release-a6c121c quad
+     - top
+     - clean-checkout build on that slice, GDS, sign-off: SIGNOFF FAIL (clocks, record)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - 31,468
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
-(top-3 to top-8) and `closure.rst`_ (slice-10 to slice-13 and top-9 to top-20,
-the top grid study and the ECO trials).
+(top-3 to top-8), `closure.rst`_ (slice-10 to slice-13 and top-9 to top-20,
+the top grid study and the ECO trials) and `release.rst`_ (release runs).
+
+.. _release.rst: release.rst
 
 .. _slice_place.rst: slice_place.rst
 .. _top_place.rst: top_place.rst

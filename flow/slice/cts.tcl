@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $project/flow/common/open.tcl
+source $project/flow/common/mirror.tcl
 
 open_corners $build/3_place.odb
 set block [ord::get_db_block]
@@ -121,7 +122,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
-optimize_mirroring
+# optimize_mirroring gave different layouts from the same input; see flow/common/mirror.tcl.
+mirror::cells
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

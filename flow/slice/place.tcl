@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $project/flow/common/open.tcl
+source $project/flow/common/mirror.tcl
 
 open_timing $build/2_6_power.odb
 set reports $build/reports
@@ -34,7 +35,8 @@ estimate_parasitics -placement
 
 # legalization
 detailed_placement
-optimize_mirroring
+# optimize_mirroring gave different layouts from the same input; see flow/common/mirror.tcl.
+mirror::cells
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

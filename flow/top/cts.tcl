@@ -1,6 +1,7 @@
 set ::top_corners 1
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../common/mirror.tcl
 read_db $build/3_place.odb
 read_constraints
 set_wire_rc -clock -layer M5
@@ -432,7 +433,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15
 puts "cells moved out of the channels: [move_out_of_channels]"
 detailed_placement
-optimize_mirroring
+# optimize_mirroring gave different layouts from the same input; see flow/common/mirror.tcl.
+mirror::cells
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

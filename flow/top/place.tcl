@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/../common/mirror.tcl
 read_db $build/2_6_scan.odb
 read_constraints
 set block [ord::get_db_block]
@@ -84,7 +85,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_last_gasp
 puts "cells moved out of the channels: [move_out_of_channels]"
 detailed_placement
-optimize_mirroring
+# optimize_mirroring gave different layouts from the same input; see flow/common/mirror.tcl.
+mirror::cells
 check_placement -verbose
 
 # supply pins of the buffers added since the grid was built

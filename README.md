@@ -10,10 +10,15 @@ access port), with 26 SRAM macros in all.
 
 ![routed quad](runs/top_gds.png)
 
-Both levels are signed off: the whole sign-off run reads SIGNOFF PASS for the
-slice (run slice-13) and for the quad (run top-20, at commit `699fb09`). The
-release run (one `make signoff` from a clean checkout) has not been recorded
-yet.
+Release 1.0 is not signed off. The one `make signoff` from a clean checkout
+at commit `a6c121c` (runs/release.rst) gave SIGNOFF PASS for the slice (and
+its `--release` run passed) but SIGNOFF FAIL for the quad: its `clocks` and
+`record` checks failed, and flat timing read -9.89 ps of functional setup at
+SS. The cause found since: the placer's `optimize_mirroring` does not give the
+same layout twice from the same input, so a clean build differs from the
+recorded runs slice-13 and top-20, on which both levels passed sign-off
+(SIGNOFF PASS; the figures below). The flow now mirrors cells with its own
+deterministic script; the release run has to be made again on it.
 
 ## Targets and results
 
@@ -96,8 +101,13 @@ Open:
 - The ECO of both levels swaps threshold-voltage flavours only, the top's also
   on slew after routing; a trial with buffers and an incremental route on the
   top's routed database stopped with DRT-1231 (runs/closure.rst).
-- The release (one `make signoff` from a clean checkout at the release commit)
-  has not been recorded.
+- Release: the clean-checkout run at `a6c121c` failed at the quad
+  (runs/release.rst): `clocks` (20 of 22 items), `record` (17 of 18 figures)
+  and flat setup -9.89 ps at SS. The placer's `optimize_mirroring` gave
+  different layouts from one input (12,711 against 12,710 cells mirrored in
+  two builds of the slice's clock tree stage); it is replaced by
+  `flow/common/mirror.tcl`, whose layouts have not yet been built through to
+  sign-off, so every figure below comes from the layouts made before it.
 
 Known weaknesses:
 
