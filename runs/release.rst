@@ -90,6 +90,9 @@ count of ``optimize_mirroring`` after the last legalization (12,711 against
 then differs. ``optimize_mirroring`` is replaced at both levels by
 ``flow/common/mirror.tcl``, which mirrors each placed cell in the database's
 order where that shortens the half-perimeter wire length of its nets (656
-cells on this build's clock tree database in 6.4 s, one thread). Whether the
-rest of the flow repeats (global and detailed routing, the ECO) has not been
-shown yet.
+cells on this build's clock tree database in 6.4 s, one thread). 
+With ``flow/common/mirror.tcl`` (commit ``ea205aa``), the same two builds,
+rerun from placement, gave byte-for-byte the same placed, clock tree and
+global-route databases (10,364 cells mirrored in the clock tree stage of
+both). Detailed routing, the ECO and the top's flow were not compared in this
+pair of builds, so whether they repeat has not been shown yet.

@@ -108,6 +108,8 @@ Open:
   two builds of the slice's clock tree stage); it is replaced by
   `flow/common/mirror.tcl`, whose layouts have not yet been built through to
   sign-off, so every figure below comes from the layouts made before it.
+  With it, two builds of the slice repeat byte for byte through global
+  route; detailed routing and the top have not been compared yet.
 
 Known weaknesses:
 
