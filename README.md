@@ -55,7 +55,7 @@ recorded in [runs/closure.rst](runs/closure.rst).
 | scan | every flop but the TAP and the synchronizers' first stages | slice 3,997 flops on 8 chains, quad 40 chains of 300 to 500 flops; shift simulation passes | `scripts/scan_shift.py` |
 | no unknown control output after reset | none | none on RTL and on both routed netlists | `scripts/reset_xcheck.sh` |
 | coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.32% / 99.78% and 99.29% | sign-off |
-| mutants caught, quad / slice | 26 of 30 and 14 of 20 | 28 and 20 / 28 and 19 | sign-off |
+| mutants caught, quad / slice | 26 of 30 and 14 of 20 | 28 and 20 / 30 and 20 | sign-off |
 | memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on the routed netlists | bench run `bist`, sign-off gate-level bench |
 
 ## Closed and open
@@ -113,9 +113,21 @@ Open:
 
 Known weaknesses:
 
-- Three mutants survive the bench: a 16-bit counter's saturation that no port
-  reaches, another that needs 65,535 stale FILLs, and the BIST write enable
-  held high during BIST.
+- Two mutants of the quad's draw survive, and no test at the ports can catch
+  them. The first inverts the saturation compare of slice 2's parity counter,
+  so the counter never counts. Only a lookup of a tag entry with bad parity
+  would show it, and no such entry is ever written. The clearing sweep writes
+  zeros, BIST leaves all-zero words behind a port lock that only a core reset
+  (and its sweep) lifts, a FILL's new entry gets its parity bit from its
+  fields, a WRITE hit flips that bit with the state, and an INVAL writes
+  zeros. The second holds one tag SRAM's BIST write enable high while
+  BIST runs, so every March read also writes its expected value into the word
+  it reads. With a fault-free macro the word already holds that value (the
+  engine checks that very read), and the model returns the old word on a
+  write, so neither the SRAM contents nor the BIST result change.
+- The registers run drives STALE_COUNT of every slice into saturation with
+  65,540 stale FILLs. ERROR_COUNT, DROP_COUNT and PARITY_COUNT are never
+  driven there, so a fault in their saturation alone would go unseen.
 - The sustained figure counts READs answered with RETRY as lookups (3,649);
   without them it is about 3,560, still above 3,400.
 - The slice's `test_mode` port is unused, since its reset arrives synchronized
