@@ -64,9 +64,9 @@ nominal phase the bump at (25, 25) um is VDD, and at the swapped phase VSS.
 
 The limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the
 virus power itself. It is shared 1.8% to the top, measured from the bumps, and
-0.6% to the slice, measured from its supply pins. The virus power of run top-20
+0.6% to the slice, measured from its supply pins. The virus power of run top-21
 is 242.3 mW at TT (about 346 mA at 0.7 V), made of four slices at 56.6 mW and
-15.9 mW of the top's own logic and counter SRAMs. SRAM power in the IR analysis
+15.7 mW of the top's own logic and counter SRAMs. SRAM power in the IR analysis
 is a fixed figure per macro from the specification (5 mW for each tag and
 shadow SRAM, 2 mW for each PLRU and counter SRAM), and the power and drop
 figures are estimates.
@@ -74,11 +74,11 @@ figures are estimates.
 =======================================================  ======  ======  =====
 Static IR drop                                           VDD     VSS     Limit
 =======================================================  ======  ======  =====
-Top, virus power, nominal phase (sign-off, top-20)       1.501%  1.520%  1.8%
-Top, 1.25 times, nominal phase (own script, top-20)      1.86%   1.86%   2.25%
-Top, 1.25 times, swapped phase (own script, top-20)      1.84%   1.84%   2.25%
-Slice, virus power, from its pins (sign-off, slice-13)   0.476%  0.557%  0.6%
-Stack, 1.25 times, worse phase (own script)              2.45%   2.55%   3%
+Top, virus power, nominal phase (sign-off, top-21)       1.501%  1.520%  1.8%
+Top, 1.25 times, nominal phase (own script, top-21)      1.86%   1.86%   2.25%
+Top, 1.25 times, swapped phase (own script, top-21)      1.84%   1.84%   2.25%
+Slice, virus power, from its pins (sign-off, slice-14)   0.475%  0.562%  0.6%
+Stack, 1.25 times, worse phase (own script)              2.45%   2.56%   3%
 =======================================================  ======  ======  =====
 
 Clocks
@@ -295,18 +295,20 @@ setup slack and 91 ps from its hold slack.
 Known limits
 ------------
 
-The slice is signed off (run slice-13) and the quad too (run top-20): each
-whole sign-off run reads SIGNOFF PASS. The limits that integration should know
+The slice's whole sign-off run reads SIGNOFF PASS (run slice-14), and so does
+the quad's every check on run top-21, but the quad is not signed off: flat
+timing across the hierarchy misses. The limits that integration should know
 are these:
 
-* The quad's margins are thin. Setup at SS is +5.0 ps (functional mode; the
-  memory port's ``mem_ready`` reads +5.8 ps) and hold at FF +8.4 ps. The top's
-  clock insertion is about 610 ps at SS, so the 5% derates take about 60 ps
-  from each port path; the port budgets in this document leave no room for a
-  larger insertion at the chip's clock root than the quad's own.
-* Flat timing across the hierarchy reads functional setup +2.0 ps at SS and
-  hold +18.6 ps at SS and +8.4 ps at FF (run top-20 with slice-13): a slice's
-  timing view differs from its flat netlist by a few picoseconds at the ports.
+* Flat timing reads functional setup -11.20 ps at SS on the request inputs
+  into the slices' ``req_ready`` registers, and hold +16.3 ps at SS and
+  +5.1 ps at FF (run top-21 with slice-14). The slice's timing view reads
+  these paths at least 16 ps more optimistic than its flat netlist.
+* The quad's margins are thin. Setup at SS is +5.2 ps (functional mode), hold
+  at FF +5.1 ps, and clock slew at TT 59.8 ps against 60 ps. The top's clock
+  insertion is 627 ps at SS, so the 5% derates take about 60 ps from each port
+  path; the port budgets in this document leave no room for a larger
+  insertion at the chip's clock root than the quad's own.
 * The SRAM timing views are typical only (10% derate in place of 5%), and the
   SRAMs' power is a fixed figure from the specification, so every slack,
   power and IR figure that touches an SRAM is an estimate.

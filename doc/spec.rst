@@ -27,15 +27,15 @@ Levels
      - ``slc_slice``
      - ``u_slice0`` to ``u_slice3``, hardened once and placed four times
      - 25,847
-     - 30,449
+     - 30,513
    * - Top
      - ``slc_quad``
      - one
      - 24,167 of its own
-     - 29,311 of its own
+     - 30,316 of its own
 
 Cell counts are standard cells without taps, fill or macros, as placed in runs
-slice-13 and top-20. The plan was 22,000 cells for a slice and 12,000 for the
+slice-14 and top-21. The plan was 22,000 cells for a slice and 12,000 for the
 top's own logic.
 
 The slice is instantiated without parameter overrides. Its tracker size is the

@@ -363,11 +363,32 @@ count of violations left.
      - 0
      - not read
      - 31,468
+   * - slice-14
+     - slice
+     - release build of ``617c7c0`` from an empty build folder, GDS, sign-off: SIGNOFF PASS
+     - +11.2 (sign-off, SS)
+     - 0
+     - +20.0 (sign-off, SS); +9.8 (FF)
+     - 0
+     - 0
+     - 4,168.6
+     - 30,513
+   * - top-21
+     - top
+     - release build of ``617c7c0`` on slice-14, GDS, sign-off: every check but ``record`` passes (cell area 2.02% over top-20's record); flat setup -11.20 ps at SS
+     - +5.2 (sign-off, SS)
+     - 0
+     - +16.3 (sign-off, SS); +5.1 (FF)
+     - 0
+     - 0
+     - 3,646.6
+     - 30,316
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
 (top-3 to top-8), `closure.rst`_ (slice-10 to slice-13 and top-9 to top-20,
-the top grid study and the ECO trials) and `release.rst`_ (release runs).
+the top grid study and the ECO trials) and `release.rst`_ (release runs,
+slice-14 and top-21).
 
 .. _release.rst: release.rst
 

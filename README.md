@@ -10,48 +10,47 @@ access port), with 26 SRAM macros in all.
 
 ![routed quad](runs/top_gds.png)
 
-Release 1.0 is not signed off. The one `make signoff` from a clean checkout
-at commit `a6c121c` (runs/release.rst) gave SIGNOFF PASS for the slice (and
-its `--release` run passed) but SIGNOFF FAIL for the quad: its `clocks` and
-`record` checks failed, and flat timing read -9.89 ps of functional setup at
-SS. The cause found since: the placer's `optimize_mirroring` does not give the
-same layout twice from the same input, so a clean build differs from the
-recorded runs slice-13 and top-20, on which both levels passed sign-off
-(SIGNOFF PASS; the figures below). The flow now mirrors cells with its own
-deterministic script; the release run has to be made again on it.
+Release 1.0 is not signed off. One `make signoff` from a clean checkout at
+commit `617c7c0` (runs/release.rst) built both levels from an empty build
+folder into runs slice-14 and top-21. The slice passed its whole sign-off run
+(SIGNOFF PASS). The quad passed every sign-off check but `record`, whose
+figures then came from an earlier layout and have since been recorded from
+this build. The project's flat timing script reads -11.20 ps of functional
+setup at SS on the request inputs into the slices, so the quad stays open,
+with that miss in `signoff/pending`. Two builds of that commit gave byte for
+byte the same databases at every stage of both levels.
 
 ## Targets and results
 
-Slice figures come from run slice-13 and quad figures from run top-20. Slice-13
-is the RTL of commit `0dcc269` on the flow of commit `be0e9d6`, built by `make
-slice-views slice-gds` (from its scan insertion on, on the kept synthesis of
-the same RTL). Top-20 is the same RTL built by `make top-gds top-bumps`: from
-synthesis to the ECO on the flow of `be0e9d6` (run top-19), and from the new
-one-corner setup ECO on with the flow of `699fb09`. Each level was signed off
-by `signoff run --record`. The SRAM timing views are typical-only, so every
-slack is an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and
-recorded in [runs/closure.rst](runs/closure.rst).
+Slice figures come from run slice-14 and quad figures from run top-21, the
+build of commit `617c7c0` from an empty build folder (`make signoff`, in a
+clean clone and in the working checkout, with the same databases). Each level
+was signed off again on that build by `signoff run --record`, which wrote
+`runs/signoff.csv`. The SRAM timing views are typical-only, so every slack is
+an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and recorded
+in [runs/closure.rst](runs/closure.rst) and
+[runs/release.rst](runs/release.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | lookups per 1,000 cycles, quad, sustained read workload | at least 3,400 | 3,649 (about 3,560 without READs answered RETRY) | bench run `sustained` |
 | hit response | at most 6 cycles | 5 cycles | bench run `sustained` |
-| slice setup, SS / TT / FF, functional mode | at least 0 | +12.1 / +140.1 / +205.2 ps | sign-off, slice-13 |
-| slice hold, SS / TT / FF, both modes | at least 0 | +19.1 / +17.8 / +9.9 ps | sign-off, slice-13 |
-| quad setup, SS / TT / FF, functional mode | at least 0 | +5.0 / +98.5 / +138.9 ps (`mem_ready` into the memory port stage +5.8 ps at SS); outputs +20.9 ps at SS | sign-off, top-20 |
-| quad hold, SS / TT / FF, both modes | at least 0 | +18.6 / +14.9 / +8.4 ps | sign-off, top-20 |
-| shift mode setup at SS, slice / quad | at least 0 | +249.1 / +414.8 ps | sign-off |
-| flat timing across the hierarchy | at least 0 | functional setup +2.0 ps at SS and +139.0 ps at FF, hold +18.6 ps at SS and +8.4 ps at FF; shift mode passes | `scripts/flat_sta.py`, top-20 with slice-13 |
-| static IR drop at the virus power, VDD / VSS | slice 0.6%, top 1.8% | slice 0.476% / 0.557%; top 1.501% / 1.520% | sign-off |
-| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | top alone (limit 2.25%): nominal phase 1.86% / 1.86%, swapped 1.84% / 1.84%; stacked with the slice: nominal 2.45% / 2.55%, swapped 2.44% / 2.54% | `scripts/ir_phases.py`, top-20 with slice-13 |
+| slice setup, SS / TT / FF, functional mode | at least 0 | +11.2 / +152.1 / +210.3 ps | sign-off, slice-14 |
+| slice hold, SS / TT / FF, both modes | at least 0 | +20.0 / +17.0 / +9.8 ps | sign-off, slice-14 |
+| quad setup, SS / TT / FF, functional mode | at least 0 | +5.2 / +122.8 / +162.5 ps; outputs +57.7 ps at SS | sign-off, top-21 |
+| quad hold, SS / TT / FF, both modes | at least 0 | +16.3 / +14.5 / +5.1 ps | sign-off, top-21 |
+| shift mode setup at SS, slice / quad | at least 0 | +247.3 / +395.0 ps | sign-off |
+| flat timing across the hierarchy | at least 0 | **not met**: functional setup -11.20 ps at SS (four endpoints, TNS -35.16 ps) and +162.5 ps at FF; hold +16.3 ps at SS and +5.1 ps at FF; shift mode passes | `scripts/flat_sta.py`, top-21 with slice-14 |
+| static IR drop at the virus power, VDD / VSS | slice 0.6%, top 1.8% | slice 0.475% / 0.562%; top 1.501% / 1.520% | sign-off |
+| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | top alone (limit 2.25%): nominal phase 1.86% / 1.86%, swapped 1.84% / 1.84%; stacked with the slice: nominal 2.45% / 2.56%, swapped 2.44% / 2.55% | `scripts/ir_phases.py`, top-21 with slice-14 |
 | power under the virus | | slice 56.6 mW, quad 242.3 mW | sign-off |
-| clock slew at TT | 60 ps | slice 47.1 ps; top 58.1 ps | sign-off |
-| port register skew on `clk` at SS | 50 ps | slice 26.5 ps, top 45.3 ps | sign-off |
-| signal slew | 320 ps | slice 293.9 ps, top 296.5 ps | sign-off |
+| clock slew at TT | 60 ps | slice 44.4 ps; top 59.8 ps | sign-off |
+| port register skew on `clk` at SS | 50 ps | slice 24.1 ps, top 40.3 ps | sign-off |
+| signal slew | 320 ps | slice 284.4 ps, top 261.3 ps | sign-off |
 | DRC, LVS, equivalence, gate-level bench, macros, grid | clean | pass at both levels | sign-off |
 | outline | slice 21,400 um2, quad 113,500 um2 | slice 104.22 x 205.20 um (21,386 um2), quad 476.28 x 238.14 um (113,421 um2) | sign-off goals |
-| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,847 / 30,449; top's own 24,167 / 29,311; quad 151,107 placed | sign-off, `scripts/slvt_share.py` |
-| SLVT share of cells | at most 32% | slice 12.59%, top's own 2.58%, quad 10.65% | `scripts/slvt_share.py` |
+| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,847 / 30,513; top's own 24,167 / 30,316; quad 152,368 placed | sign-off, `scripts/slvt_share.py` |
+| SLVT share of cells | at most 32% | slice 12.57%, top's own 2.32%, quad 10.53% | `scripts/slvt_share.py` |
 | scan | every flop but the TAP and the synchronizers' first stages | slice 3,997 flops on 8 chains, quad 40 chains of 300 to 500 flops; shift simulation passes | `scripts/scan_shift.py` |
 | no unknown control output after reset | none | none on RTL and on both routed netlists | `scripts/reset_xcheck.sh` |
 | coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.32% / 99.78% and 99.29% | sign-off |
@@ -70,8 +69,10 @@ scan shift simulation (`scripts/scan_shift.py`), four-state reset check
 (`scripts/reset_xcheck.sh`), flat timing (`scripts/flat_sta.py`), SLVT share
 (`scripts/slvt_share.py`), IR drop at both bump phases and stacked over both
 levels (`scripts/ir_phases.py`), IR maps (`scripts/ir_map.py`) and cells by
-unit (`scripts/cells_by_unit.py`). The slice (run slice-13) and the quad (run
-top-20) pass every sign-off check, and every own script passes on them.
+unit (`scripts/cells_by_unit.py`). The flow repeats byte for byte from an
+empty build folder at both levels. On that build the slice (run slice-14)
+passes every sign-off check, and the quad (run top-21) every sign-off check
+and every own script but flat timing.
 
 RTL freeze: the RTL of commit `096973b` was frozen. The memory port stage
 (`dc82c5a`) and the bandwidth unit's return to per-class charging (`0dcc269`)
@@ -80,36 +81,38 @@ message; the RTL of `0dcc269` is the frozen RTL now.
 
 Open:
 
-- The quad's timing margins are thin: setup +5.0 ps at SS, hold +8.4 ps at FF
-  (run top-20). The top's clock insertion is about 610 ps at SS, so the 5%
-  derates take about 60 ps from every port path; the insertion-delay work
-  (clock nets on upper layers with their own rule, stronger trunk drivers) has
-  not been done, and the slice's port budgets have not been derived again from
-  the top's.
+- Flat timing (`scripts/flat_sta.py`) misses functional setup at SS by
+  11.20 ps on `req*_payload[46]` into the `req_ready` register of slices 0, 2
+  and 3, and by 2.28 ps on `req3_valid` into slice 3's request head clock gate
+  (top-21 with slice-14). Sign-off with the slice's timing views passes these
+  paths, so the views read them at least 16 ps optimistic. The slice's request
+  budget (500 ps after its mean clock arrival) is not yet derived from the
+  top's budget, the top's wire and the clock offset; that change needs both
+  levels rebuilt. The miss stands in `signoff/pending`.
+- The quad's timing margins are thin: setup +5.2 ps at SS, hold +5.1 ps at FF,
+  clock slew 59.8 ps at TT against 60 ps (top-21). The top's clock insertion is
+  627 ps at SS, so the 5% derates take about 60 ps from every port path; the
+  insertion-delay work (clock nets on upper layers with their own rule,
+  stronger trunk drivers) has not been done.
 - The top's ECO (`flow/top/eco.tcl`) still reads the constraints before the
   routed parasitics, so its port budgets follow a register picked without wire
   delay; the one-corner setup ECO after it (`flow/top/eco_corners.tcl`) reads
   them in sign-off's order. A trial with the order changed in the ECO too left
-  functional hold at FF 1.9 ps lower (+6.5 ps) and setup the same
-  (runs/closure.rst), so the ECO keeps its order for now.
-- Routing still moves the request inputs into the slices by about 30 ps at SS
-  against the global-route estimate, which puts the top's arms late; the ECO
-  takes it back by swapping the slices' own clock buffers to a faster flavour,
-  which leaves the request inputs 21.9 ps of setup at SS.
-- The slice's IR drop keeps 7% of its 0.6% share on VSS, short of the 10% aimed
-  at; its peak is the buffer that drives the east tag SRAMs' clock pins.
+  functional hold at FF 1.9 ps lower and setup the same (runs/closure.rst), so
+  the ECO keeps its order for now. The top's ECO takes 82 minutes on four
+  threads.
+- Routing moves the request inputs into the slices later than the
+  global-route estimate, which puts the top's arms late; the ECO takes it back
+  by swapping the slices' own clock buffers to a faster flavour
+  (runs/closure.rst).
+- The slice's IR drop keeps 6% of its 0.6% share on VSS (0.562%, slice-14),
+  short of the 10% aimed at; its peak is a leaf buffer of the register clock
+  tree beside the tag SRAMs' clock pins.
 - The ECO of both levels swaps threshold-voltage flavours only, the top's also
   on slew after routing; a trial with buffers and an incremental route on the
   top's routed database stopped with DRT-1231 (runs/closure.rst).
-- Release: the clean-checkout run at `a6c121c` failed at the quad
-  (runs/release.rst): `clocks` (20 of 22 items), `record` (17 of 18 figures)
-  and flat setup -9.89 ps at SS. The placer's `optimize_mirroring` gave
-  different layouts from one input (12,711 against 12,710 cells mirrored in
-  two builds of the slice's clock tree stage); it is replaced by
-  `flow/common/mirror.tcl`, whose layouts have not yet been built through to
-  sign-off, so every figure below comes from the layouts made before it.
-  With it, two builds of the slice repeat byte for byte through global
-  route; detailed routing and the top have not been compared yet.
+- The GDS of a build carries the time of writing in its library and structure
+  headers, so the GDS files of two equal builds differ in those fields only.
 
 Known weaknesses:
 
