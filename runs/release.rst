@@ -262,5 +262,15 @@ that the flat path needs. That needs both levels rebuilt, so the miss stands
 in ``signoff/pending`` under ``flat_sta``.
 
 Since ``record`` compares with the figures of the layouts it was recorded
-from, the records of both levels were written anew from this build (``signoff
-run --record`` in the working checkout, whose databases are the same).
+from, the records of both levels were written anew from this build with
+``signoff run --record`` in the working checkout, whose databases are the
+same, and with the bench of ``e8c38e4``. The slice printed SIGNOFF PASS (28
+checks; mutants 30 of 30 and 20 of 20), then the quad SIGNOFF PASS (30
+checks; mutants 28 of 30 and 20 of 20), each with ``record`` written and not
+compared. A first quad run that started beside the slice's recording read no
+finished slice run, so its ``levels`` check failed and its power figure left
+out the slices (15.7 mW); it was run again after the slice's, and only that
+second run's figures are in ``runs/signoff.csv``.
+
+No ``make signoff`` has yet run at the commit that holds these records, and no
+``--release`` run was made, because the quad's flat timing still misses.

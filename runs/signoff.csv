@@ -2,32 +2,32 @@ name,figure,value
 slc_quad,bench_hit_latency_cycles,5
 slc_quad,bench_lookups_per_kcycle,3649
 slc_quad,bench_memory_requests_per_kcycle,676
-slc_quad,cell_area_um2,3574.49
+slc_quad,cell_area_um2,3646.65
 slc_quad,core_area_um2,111883
 slc_quad,die_area_um2,113421
 slc_quad,excepted_endpoints,221
 slc_quad,exceptions,13
-slc_quad,hold_slack_ns,0.008419
+slc_quad,hold_slack_ns,0.005105
 slc_quad,max_delays_ns,11
 slc_quad,period_ns,1
-slc_quad,power_mw,242.31
-slc_quad,setup_slack_ns,0.005045
+slc_quad,power_mw,242.256
+slc_quad,setup_slack_ns,0.005229
 slc_quad,synth_cells,24167
 slc_quad,timed_endpoints,12487
-slc_quad,wire_length_um,297803
+slc_quad,wire_length_um,298468
 slc_slice,bench_hit_latency_cycles,5
 slc_slice,bench_lookups_per_kcycle,3649
 slc_slice,bench_memory_requests_per_kcycle,676
-slc_slice,cell_area_um2,4164.66
+slc_slice,cell_area_um2,4168.6
 slc_slice,core_area_um2,20067.9
 slc_slice,die_area_um2,21385.9
 slc_slice,excepted_endpoints,20
 slc_slice,exceptions,3
-slc_slice,hold_slack_ns,0.009934
+slc_slice,hold_slack_ns,0.009806
 slc_slice,max_delays_ns,1
 slc_slice,period_ns,1
-slc_slice,power_mw,56.643
-slc_slice,setup_slack_ns,0.01205
+slc_slice,power_mw,56.6418
+slc_slice,setup_slack_ns,0.011197
 slc_slice,synth_cells,25847
 slc_slice,timed_endpoints,18196
-slc_slice,wire_length_um,260182
+slc_slice,wire_length_um,260486
