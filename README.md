@@ -25,7 +25,8 @@ byte the same databases at every stage of both levels.
 Slice figures come from run slice-14 and quad figures from run top-21, the
 build of commit `617c7c0` from an empty build folder (`make signoff`, in a
 clean clone and in the working checkout, with the same databases). Each level
-was signed off again on that build by `signoff run --record`, which wrote
+was signed off again on that build by `signoff run --record` with the bench of
+`e8c38e4` (SIGNOFF PASS at both levels, the slice's run first), which wrote
 `runs/signoff.csv`. The SRAM timing views are typical-only, so every slack is
 an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and recorded
 in [runs/closure.rst](runs/closure.rst) and
