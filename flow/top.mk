@@ -98,7 +98,7 @@ $(top_build)/scan_chains.json: $(top_stamps)/chains.hash
 $(top_build)/scan_chains_top.json: $(top_build)/3_place.odb
 
 # GDS, with the slice's layout merged in
-$(eval $(call top_stamp,gds,$(top_build)/final.odb $(top_slice_build)/final.gds $(top_slice_views)/slc_slice.lef $(top_common)/gds.sh))
+$(eval $(call top_stamp,gds,$(top_build)/final.odb $(top_slice_build)/final.gds $(top_slice_views)/slc_slice.lef $(top_common)/gds.sh $(top_common)/gds_dates.py))
 $(top_build)/final.gds: $(top_stamps)/gds.hash
 	@mkdir -p $(top_logs)
 	@$(top_common)/gds.sh slc_quad $(top_build)/final.def $@ $(top_build)/gds \

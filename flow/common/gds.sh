@@ -24,3 +24,5 @@ GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name="$design" -rd in_def="$def"
   -rd seal_file="" -rd out_file="$out" -rd tech_file="$work/klayout.lyt" -rd layer_map="" \
   -r $FLOW_HOME/util/def2stream.py
 test -s "$out"
+# def2stream writes the time of writing into the headers; cleared, equal layouts give equal files.
+python3 "$(dirname "$0")/gds_dates.py" "$out"
