@@ -442,6 +442,79 @@ the same. A
 clock gate whose registers lie on port paths is delayed at its clock pin where
 those registers arrive more than 8 ps before the mean of the port registers.
 
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice is hardened alone against the budgets below, in its own constraints.
+Each counts from the mean clock arrival at the slice's registers, at each
+corner. The slice's timing view gives the top constant port checks, which leave
+out the 5% derates on the slice's own tree and on its paths inside, and flat
+timing puts the derates on the top's part of the tree as well (about 340 ps at
+SS and 360 ps at FF). A budget is therefore taken from flat timing of the built
+quad, compared with the same paths timed in the slice alone, rather than from
+the view. The figures below come from runs top-21 with slice-14 (request
+budgets of 500 ps and 0 ps at the slice) and top-22 with slice-15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input (max / min)
+     - Output (max / min)
+     - Derivation
+   * - ``req_payload``
+     - 510 / -40 ps
+     -
+     - Arrival 485 ps after the slice's mean at SS with only the top's input
+       buffer, plus 25 ps of margin. Minimum: flat hold at FF is 44 ps worse
+       than the slice alone; the top's input buffer gives about 14 ps at FF,
+       which leaves -30 ps, less 10 ps of margin.
+   * - ``req_valid``
+     - 575 / -40 ps
+     -
+     - As ``req_payload``, through the top's reset gate as well: arrival 561 ps
+       at SS, plus 14 ps of margin.
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - 500 / -40 ps
+     -
+     - Driven from the quad's pins through buffers; minimum as ``req_payload``.
+   * - ``miss_ready``, configuration, ``bist_start``, ``rst_n``
+     - 450 (``miss_ready``) or 500 / 0 ps
+     -
+     - Driven from the top's registers, whose clock-to-output alone exceeds the
+       44 ps at FF. Maxima passed flat timing in runs top-21 and slice-14.
+   * - ``req_ready``
+     -
+     - 500 / 0 ps
+     - Passed flat timing at SS and FF in runs top-21 and slice-14.
+   * - ``cmd_valid``, ``cmd_payload``
+     -
+     - 460 / 0 ps
+     - As ``req_ready``.
+   * - ``miss_valid``, ``miss_payload``
+     -
+     - 450 / 0 ps
+     - As ``req_ready``.
+   * - status, event, BIST and scan outputs
+     -
+     - 500 / 0 ps
+     - As ``req_ready``.
+   * - ``slice_id``
+     - one core cycle
+     -
+     - Tied at the top and stable from time 0.
+
+With a minimum input delay of 0 on the request inputs, the slice's hold repair
+had put a hold buffer of about 68 ps at SS on the pin's own net, which every
+path from the pin passes, and the top added two more (about 59 ps) for its own
+hold view, so the request paths into ``req_ready`` missed setup by 11.2 ps in
+flat timing (top-21). The negative minimum makes the slice carry the hold
+margin, and its hold repair keeps the setup margin, so that hold buffers stand
+behind the fork on the short paths. Run top-22 took the request paths out of
+the flat misses, but it had put -40 ps on the register-driven inputs as well:
+the configuration inputs then took seven hold buffers (230 ps at SS) inside
+the slice, and those from the west block into slice 3 missed setup by 29.5 ps.
+
 Each domain has its own active-low reset, and both its assertion and release
 pass through a two-flop synchronizer, so the whole domain enters and leaves
 reset on one edge of its clock. In test mode the synchronizers are bypassed.

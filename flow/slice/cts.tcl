@@ -120,7 +120,9 @@ repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+# Hold buffers keep the setup margin, so that a buffer on a pin's net, which every path from the
+# pin passes, goes behind the fork onto the short paths where the long ones have no room for it.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 30
 detailed_placement
 # optimize_mirroring gave different layouts from the same input; see flow/common/mirror.tcl.
 mirror::cells
