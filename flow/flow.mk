@@ -98,7 +98,7 @@ $(slice_build)/5_2_droute.odb: $(slice_stamps)/droute.hash
 	$(call slice_openroad,droute,$(slice_flow)/droute.tcl)
 
 # hold ECO on the extracted parasitics by threshold-voltage swaps, which need no routing
-$(eval $(call slice_stamp,eco,$(slice_build)/5_2_droute.odb $(slice_settings) $(slice_sdc) $(slice_flow)/eco.tcl $(slice_common)/open.tcl $(slice_common)/hold_swap.tcl $(slice_common)/setup_swap.tcl,$(slice_tools)))
+$(eval $(call slice_stamp,eco,$(slice_build)/5_2_droute.odb $(slice_settings) $(slice_sdc) $(slice_flow)/eco.tcl $(slice_common)/open.tcl $(slice_common)/hold_swap.tcl $(slice_common)/setup_swap.tcl $(slice_common)/slew_swap.tcl,$(slice_tools)))
 $(slice_build)/5_3_eco.odb: $(slice_stamps)/eco.hash
 	$(call slice_openroad,eco,$(slice_flow)/eco.tcl)
 
@@ -108,7 +108,7 @@ $(slice_build)/final.odb: $(slice_stamps)/final.hash
 	$(call slice_openroad,final,$(slice_flow)/final.tcl)
 
 # GDS
-$(eval $(call slice_stamp,gds,$(slice_build)/final.odb $(slice_common)/gds.sh,$(slice_tools)))
+$(eval $(call slice_stamp,gds,$(slice_build)/final.odb $(slice_common)/gds.sh $(slice_common)/gds_dates.py,$(slice_tools)))
 $(slice_build)/final.gds: $(slice_stamps)/gds.hash
 	@mkdir -p $(slice_logs)
 	@$(slice_common)/gds.sh slc_slice $(slice_build)/final.def $@ $(slice_build)/gds \

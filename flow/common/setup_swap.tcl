@@ -74,29 +74,40 @@ proc swap_for_setup {setup_target hold_keep} {
   foreach pin $ends {
     set name [get_full_name $pin]
     set slack [endpoint_setup $pin]
-    foreach inst [setup_path_cells $pin] {
-      if {$slack >= $setup_target} {
+    # A swap can hand the endpoint to another path, whose cells the first walk did not see (run
+    # slice-16: after its launch register was swapped, u_tracker.s3_line_match_q[7] stayed at
+    # -1.1 ps on a path from a neighbouring register). The worst path is taken again after each
+    # walk that swapped a cell, up to four walks.
+    for {set walk 0} {$walk < 4 && $slack < $setup_target} {incr walk} {
+      set progress 0
+      foreach inst [setup_path_cells $pin] {
+        if {$slack >= $setup_target} {
+          break
+        }
+        set inst_name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        set faster [faster_master $master]
+        if {$faster eq "" || [llength [get_lib_cells -quiet */$faster]] == 0} {
+          continue
+        }
+        functional 0
+        set hold_before [hold_through $inst]
+        replace_cell $inst $faster
+        set hold_after [hold_through $inst]
+        functional 1
+        set new_slack [endpoint_setup $pin]
+        if {$new_slack > $slack && $hold_after >= min($hold_keep, $hold_before)} {
+          puts [format "%s: %s %s to %s, setup %.1f to %.1f ps, hold through it %.1f ps" \
+                  $name $inst_name $master $faster $slack $new_slack $hold_after]
+          dict set swapped $inst_name $faster
+          set slack $new_slack
+          set progress 1
+        } else {
+          replace_cell $inst $master
+        }
+      }
+      if {!$progress} {
         break
-      }
-      set inst_name [get_full_name $inst]
-      set master [get_property $inst ref_name]
-      set faster [faster_master $master]
-      if {$faster eq "" || [llength [get_lib_cells -quiet */$faster]] == 0} {
-        continue
-      }
-      functional 0
-      set hold_before [hold_through $inst]
-      replace_cell $inst $faster
-      set hold_after [hold_through $inst]
-      functional 1
-      set new_slack [endpoint_setup $pin]
-      if {$new_slack > $slack && $hold_after >= min($hold_keep, $hold_before)} {
-        puts [format "%s: %s %s to %s, setup %.1f to %.1f ps, hold through it %.1f ps" \
-                $name $inst_name $master $faster $slack $new_slack $hold_after]
-        dict set swapped $inst_name $faster
-        set slack $new_slack
-      } else {
-        replace_cell $inst $master
       }
     }
     if {$slack < $setup_target} {

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $project/flow/common/open.tcl
 source $project/flow/common/hold_swap.tcl
 source $project/flow/common/setup_swap.tcl
+source $project/flow/common/slew_swap.tcl
 
 # Hold and setup ECO by threshold-voltage swaps, which need no routing. An incremental detailed
 # route of inserted hold buffers did not converge on this block (about 250 M1 and M2 spacing
@@ -39,6 +40,11 @@ swap_for_hold $hold_target $setup_keep
 # slice-13), where the flow's margin had held at global route.
 set setup_target 10.0
 swap_for_setup $setup_target $hold_target
+
+# Slew on routed parasitics. In run slice-16 a BUFx3 driving 23 loads read 334.4 ps at SS, on the
+# extraction of this stage and of sign-off alike, against 320 ps; repair before routing aims under
+# 320 less the slew margin on estimated wires.
+swap_for_slew 300 $hold_target
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max -digits 1
