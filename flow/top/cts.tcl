@@ -137,6 +137,99 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 # the tree's delay in its cells.
 repair_clock_nets -max_wire_length 80
 
+# Wide leaves. In run top-22 the tree builder hung 16 registers of the south strip, spread over
+# 100 um, on one leaf (clkbuf_leaf_23 of the south arm), despite its 35 um cluster diameter, and
+# the far pins read 71.3 ps of clock slew at TT against 60 ps after the ECO had swapped the leaf's
+# driver to its fastest flavour. A leaf whose register and clock gate pins span more than 60 um
+# (width plus height) is split at the widest gap along its longer side: the group whose centre
+# lies farther from the leaf buffer moves to a copy of that buffer, driven from the buffer's input
+# net and placed at the group's centre. Legalization later moves the copy into a row, and the arms
+# are balanced after.
+set leaf_span_limit [ord::microns_to_dbu 60.0]
+set split_leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet_*leaf_* [$net getName]]} {
+    continue
+  }
+  set driver_iterm [$net getFirstOutput]
+  if {$driver_iterm eq "NULL"} {
+    continue
+  }
+  set driver [$driver_iterm getInst]
+  if {[$driver findITerm A] eq "NULL"} {
+    continue
+  }
+  # only a last level: register and clock gate clock pins, besides the tree builder's dummy loads
+  set sinks {}
+  set last_level 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+      set last_level 0
+    }
+  }
+  if {!$last_level || [llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span_x + $span_y <= $leaf_span_limit} {
+    continue
+  }
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set gap -1
+  set cut 0
+  for {set i 0} {$i < [llength $sinks] - 1} {incr i} {
+    set d [expr {[lindex $sinks [expr {$i + 1}] $axis] - [lindex $sinks $i $axis]}]
+    if {$d > $gap} {
+      set gap $d
+      set cut $i
+    }
+  }
+  set groups [list [lrange $sinks 0 $cut] [lrange $sinks [expr {$cut + 1}] end]]
+  lassign [$driver getLocation] driver_x driver_y
+  set far ""
+  set far_distance -1
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set cx [expr {$sum_x / [llength $group]}]
+    set cy [expr {$sum_y / [llength $group]}]
+    set d [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+    if {$d > $far_distance} {
+      set far_distance $d
+      set far [list $group $cx $cy]
+    }
+  }
+  lassign $far group cx cy
+  set sibling [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  set sibling_net [odb::dbNet_create $block [$net getName]_split]
+  $sibling_net setSigType CLOCK
+  [$sibling findITerm A] connect [[$driver findITerm A] getNet]
+  [$sibling findITerm Y] connect $sibling_net
+  foreach sink $group {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $sibling_net
+  }
+  $sibling setLocation $cx $cy
+  $sibling setPlacementStatus PLACED
+  incr split_leaves
+  puts [format "wide leaf %s: %d sinks over %.1f x %.1f um, %d moved to %s" [$net getName] [llength $sinks] \
+    [ord::dbu_to_microns $span_x] [ord::dbu_to_microns $span_y] [llength $group] [$sibling getName]]
+}
+puts "wide leaves split: $split_leaves"
+
 # Each SRAM clock pin joins the nearest leaf net of the register tree that the tree builder made
 # from its own clock net, never a net behind a clock gate.
 set leaves {}

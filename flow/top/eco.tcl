@@ -7,13 +7,6 @@ source [file dirname [info script]]/../common/setup_swap.tcl
 # Hold and setup ECO by threshold-voltage swaps, which need no routing. The earlier ECO with
 # buffers and an incremental detailed route stopped with DRT-1231 on this block.
 read_db $build/5_2_droute.odb
-set ::clock_tree_built 1
-read_constraints
-# The request inputs' extra hold of the flow mode covers the estimate before routing. On extracted
-# parasitics this stage judges them as sign-off does, with its own allowance for the slice's view
-# below, so their hold budget returns to sign-off's.
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {req*_valid req*_payload[*]}]
-set_wire_rc -clock -layer M5
 
 # RCX rewrites the wires that it extracts, so the extraction runs in a session of its own.
 set script $build/5_2_droute_extract.tcl
@@ -23,8 +16,18 @@ puts $out "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
 puts $out "write_spef $build/5_2_droute.spef"
 close $out
 exec openroad -no_init -threads 1 -exit $script >@ stdout 2>@ stderr
+# at_mean_arrival picks its register on the arrivals at the time the constraints are read, so the
+# parasitics come first, as in sign-off.
 read_spef -corner slow $build/5_2_droute.spef
 read_spef -corner fast $build/5_2_droute.spef
+
+set ::clock_tree_built 1
+read_constraints
+# The request inputs' extra hold of the flow mode covers the estimate before routing. On extracted
+# parasitics this stage judges them as sign-off does, with its own allowance for the slice's view
+# below, so their hold budget returns to sign-off's.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {req*_valid req*_payload[*]}]
+set_wire_rc -clock -layer M5
 
 set hold_target 5.0
 set setup_keep 10.0
