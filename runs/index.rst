@@ -383,14 +383,56 @@ count of violations left.
      - 0
      - 3,646.6
      - 30,316
+   * - slice-15
+     - slice
+     - request budgets 510 / 575 ps, -40 ps hold budget on every input, hold repair keeping the setup margin; GDS, sign-off: SIGNOFF PASS
+     - +7.0 (sign-off, SS)
+     - 0
+     - +27.3 (sign-off, SS); +10.5 (FF)
+     - 0
+     - 0
+     - 4,204.5
+     - 30,969
+   * - top-22
+     - top
+     - on slice-15, ECO reading parasitics before constraints; sign-off fails ``clocks`` alone (clock slew 71.3 ps at TT); flat setup -29.50 ps at SS (configuration inputs into slice 3)
+     - +5.5 (sign-off, SS)
+     - 0
+     - +11.2 (sign-off, SS); +5.3 (FF)
+     - 0
+     - 0
+     - 3,600.3
+     - 29,637
+   * - slice-16
+     - slice
+     - -40 ps hold budget on pin-driven inputs only, setup ECO walks taken again, slew swap; GDS, sign-off: SIGNOFF PASS
+     - +13.7 (sign-off, SS)
+     - 0
+     - +26.4 (sign-off, SS); +8.9 (FF)
+     - 0
+     - 0
+     - 4,199.3
+     - 30,901
+   * - top-23
+     - top
+     - on slice-16, wide clock leaves split; in its ECO at the time of this table
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
 (top-3 to top-8), `closure.rst`_ (slice-10 to slice-13 and top-9 to top-20,
-the top grid study and the ECO trials) and `release.rst`_ (release runs,
-slice-14 and top-21).
+the top grid study and the ECO trials), `release.rst`_ (release runs,
+slice-14 and top-21) and `hierarchy.rst`_ (slice-15, slice-16, top-22 and
+top-23: the slice's port budgets from flat timing).
 
 .. _release.rst: release.rst
+.. _hierarchy.rst: hierarchy.rst
 
 .. _slice_place.rst: slice_place.rst
 .. _top_place.rst: top_place.rst
