@@ -32,6 +32,80 @@ set_wire_rc -clock -layer M5
 set hold_target 5.0
 set setup_keep 10.0
 
+# The register clock against the core clock, on extracted parasitics. The global route stage brings
+# the register clock's mean arrival to 6 ps after the latest arm of the core clock, on global-route
+# parasitics, by buffers ahead of its root. Those parasitics put the core clock's arms 50 to 60 ps
+# later at SS than extraction does, and the register clock, whose delay lies in its buffers, within
+# 5 ps. In run top-23 the register clock's registers therefore stood at 661.8 ps against 617.5 ps
+# for the latest core arm, and the throttle rates, launched by the register clock into the bucket
+# registers of the bandwidth classes, read -65.0 ps of setup at SS. The register clock's delay
+# buffers take the next faster flavour, one at a time from its port, while its registers' mean
+# stands more than 12 ps after the latest core arm and hold from its registers keeps the aim at
+# both corners. The swaps need no routing.
+proc latest_core_arm {} {
+  set latest 0.0
+  foreach arm {west south east} {
+    set root [[ord::get_db_block] findInst clk_${arm}_arm]
+    if {$root ne "NULL"} {
+      set latest [expr {max($latest, [mean_arrival [registers_behind [$root findITerm A]]])}]
+    }
+  }
+  return $latest
+}
+proc hold_from_register_clock {} {
+  set short 1e9
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -corner $corner -from [get_clocks reg_clk] -group_path_count 1]
+    if {[llength $paths]} {
+      set short [expr {min($short, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $short
+}
+set block [ord::get_db_block]
+set register_registers [registers_behind [[$block findInst reg_clk_west_arm] findITerm A]]
+set register_chain {}
+foreach prefix {reg_clk_delay reg_clk_routed_delay} {
+  for {set index 0} {[$block findInst ${prefix}_$index] ne "NULL"} {incr index} {
+    lappend register_chain [$block findInst ${prefix}_$index]
+  }
+}
+set register_swaps 0
+puts [format "register clock %.1f ps, latest core arm %.1f ps, %d delay buffers" \
+  [mean_arrival $register_registers] [latest_core_arm] [llength $register_chain]]
+foreach inst $register_chain {
+  set mean [mean_arrival $register_registers]
+  set latest [latest_core_arm]
+  if {$mean <= $latest + 12.0} {
+    break
+  }
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set faster [faster_master $master]
+  if {$faster eq "" || [llength [get_lib_cells -quiet */$faster]] == 0} {
+    continue
+  }
+  set hold_before [hold_from_register_clock]
+  replace_cell [get_cells $name] $faster
+  set hold_after [hold_from_register_clock]
+  if {$hold_after >= min($hold_target, $hold_before)} {
+    puts [format "register clock buffer %s %s to %s: registers %.1f to %.1f ps, hold from them %.1f ps" \
+      $name $master $faster $mean [mean_arrival $register_registers] $hold_after]
+    incr register_swaps
+  } else {
+    replace_cell [get_cells $name] $master
+    puts [format "register clock buffer %s kept %s: hold from the registers %.1f ps" $name $master $hold_after]
+  }
+}
+puts [format "register clock buffers swapped: %d; register clock %.1f ps, latest core arm %.1f ps" \
+  $register_swaps [mean_arrival $register_registers] [latest_core_arm]]
+if {$register_swaps} {
+  # the port budgets follow the registers' new arrivals, as in sign-off
+  read_constraints
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {req*_valid req*_payload[*]}]
+  set_wire_rc -clock -layer M5
+}
+
 # The slices' clock, against the top's registers, on extracted parasitics. The global-route
 # estimate put the top's registers 29 ps later at SS than extraction did and slice 3's clock pin
 # 9 ps earlier, so in run top-17 the slices' flops stood later than the balancing at global route
