@@ -7,6 +7,14 @@ gives the failing case, its severity, the fix now in the specification (or the
 reason for none) and the test or run that covers it. Rows from the protocol
 models follow the review rows.
 
+Results in the design of runs slice-16 and top-23: every bench run and case
+named below passes in sign-off's ``bench`` check on the RTL and in its
+``gatesim`` check on the synthesized and final netlists, from four seeds,
+at both levels; the reference model tests pass in ``make ci``; both protocol
+models (``make model``) end with no error found (message model 349,784
+states, pipeline model 4,525,434 states). Runs named in a row are those that
+measured the fix when it was made.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18

@@ -64,9 +64,9 @@ nominal phase the bump at (25, 25) um is VDD, and at the swapped phase VSS.
 
 The limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the
 virus power itself. It is shared 1.8% to the top, measured from the bumps, and
-0.6% to the slice, measured from its supply pins. The virus power of run top-21
-is 242.3 mW at TT (about 346 mA at 0.7 V), made of four slices at 56.6 mW and
-15.7 mW of the top's own logic and counter SRAMs. SRAM power in the IR analysis
+0.6% to the slice, measured from its supply pins. The virus power of run top-23
+is 242.5 mW at TT (about 346 mA at 0.7 V), made of four slices at 56.7 mW and
+15.6 mW of the top's own logic and counter SRAMs. SRAM power in the IR analysis
 is a fixed figure per macro from the specification (5 mW for each tag and
 shadow SRAM, 2 mW for each PLRU and counter SRAM), and the power and drop
 figures are estimates.
@@ -74,11 +74,11 @@ figures are estimates.
 =======================================================  ======  ======  =====
 Static IR drop                                           VDD     VSS     Limit
 =======================================================  ======  ======  =====
-Top, virus power, nominal phase (sign-off, top-21)       1.501%  1.520%  1.8%
-Top, 1.25 times, nominal phase (own script, top-21)      1.86%   1.86%   2.25%
-Top, 1.25 times, swapped phase (own script, top-21)      1.84%   1.84%   2.25%
-Slice, virus power, from its pins (sign-off, slice-14)   0.475%  0.562%  0.6%
-Stack, 1.25 times, worse phase (own script)              2.45%   2.56%   3%
+Top, virus power, nominal phase (sign-off, top-23)       1.503%  1.522%  1.8%
+Top, 1.25 times, nominal phase (own script, top-23)      1.86%   1.86%   2.25%
+Top, 1.25 times, swapped phase (own script, top-23)      1.84%   1.84%   2.25%
+Slice, virus power, from its pins (sign-off, slice-16)   0.503%  0.483%  0.6%
+Stack, 1.25 times, worse phase (own script)              2.49%   2.46%   3%
 =======================================================  ======  ======  =====
 
 Clocks
@@ -201,7 +201,7 @@ All flip-flops are on scan chains except the TAP and the first stages of the
 synchronizers (84 flops in the top, none in a slice). The chain list that the
 flow writes gives, for each chain, its index, clock, scan ports, the slice it
 runs through, its length and its flops in order from ``scan_in``. The counts
-below are those of runs top-16 to top-20.
+below are those of runs top-16 to top-23.
 
 ==========  ================  ===========  ========  =======  =============
 Chains      Run through       Clock        Length    Inverts  Flops
@@ -266,49 +266,56 @@ time each port from the clock pin, with the insertion delay inside their arcs,
 and their SRAM arcs are estimates. ``make handoff-read`` reads each view back
 and times the quad's slow model against the flat netlist at its ports.
 
-On run top-20 the quad's slow model, read back with the constraints of the
-functional mode and the mean clock arrival (``clk`` 610.9 ps, ``reg_clk``
-651.4 ps) moved to the ports' side, read these worst slacks against the flat
+On run top-23 the quad's slow model, read back with the constraints of the
+functional mode and the mean clock arrival (``clk`` 644.8 ps, ``reg_clk``
+589.6 ps) moved to the ports' side, read these worst slacks against the flat
 netlist with its SPEF at SS (model minus flat, ps):
 
 ==========  =======  =============  ============
 Ports       Side     Setup          Hold
 ==========  =======  =============  ============
-AXI         input    +84.4          +81.2
-AXI         output   -34.8          -22.7
-commands    output   -28.4          -33.8
-memory      input    +81.0          +90.8
-memory      output   -28.2          -26.0
-requests    input    +71.2          +85.3
-requests    output   -28.4          +65.3
-throttles   output   -28.4          -27.9
+AXI         input    +80.4          +72.1
+AXI         output   -32.4          -19.6
+commands    output   -29.6          -40.8
+memory      input    +77.3          +94.0
+memory      output   -29.4          -32.2
+requests    input    +86.3          +100.8
+requests    output   -29.5          +16.3
+throttles   output   -29.6          -32.9
 ==========  =======  =============  ============
 
-The model is optimistic by 71 to 91 ps on the inputs and pessimistic by 23 to
-35 ps on the outputs (one exception, the request outputs' hold). Flat timing
-puts the 5% derates on the quad's own clock tree and picks the register at
-the mean arrival, and the model holds one clock-to-port arc with neither. The
-chip's timing should therefore take the quad's ports from the flat netlist and
-its SPEF; where it uses the model, it should take 85 ps from every input's
-setup slack and 91 ps from its hold slack.
+The model is optimistic by 72 to 101 ps on the inputs and pessimistic by 20 to
+41 ps on the outputs (one exception, the request outputs' hold). Flat timing
+puts the 5% derates on the quad's own clock tree, and the model holds one
+clock-to-port arc without them. A second cause lies in the read-back itself:
+its flat side takes each budget from the register at the mean arrival of all
+``clk`` registers, the slices' included (644.8 ps at SS), where the quad's
+sign-off takes it from the top's own port registers (mean 574 ps at SS), so
+the flat side's budgets are measured from a clock about 70 ps later than
+sign-off's. How much of each difference comes from either cause has not been
+separated. The chip's timing should therefore take
+the quad's ports from the flat netlist and its SPEF, with the quad's own
+constraints; where it uses the model, it should take 101 ps from every
+input's hold slack and 87 ps from its setup slack.
 
 Known limits
 ------------
 
-The slice's whole sign-off run reads SIGNOFF PASS (run slice-14), and so does
-the quad's every check on run top-21, but the quad is not signed off: flat
-timing across the hierarchy misses. The limits that integration should know
-are these:
+Both levels pass their whole sign-off runs (SIGNOFF PASS, runs slice-16 and
+top-23), and flat timing across the hierarchy passes. The limits that
+integration should know are these:
 
-* Flat timing reads functional setup -11.20 ps at SS on the request inputs
-  into the slices' ``req_ready`` registers, and hold +16.3 ps at SS and
-  +5.1 ps at FF (run top-21 with slice-14). The slice's timing view reads
-  these paths at least 16 ps more optimistic than its flat netlist.
-* The quad's margins are thin. Setup at SS is +5.2 ps (functional mode), hold
-  at FF +5.1 ps, and clock slew at TT 59.8 ps against 60 ps. The top's clock
-  insertion is 627 ps at SS, so the 5% derates take about 60 ps from each port
-  path; the port budgets in this document leave no room for a larger
-  insertion at the chip's clock root than the quad's own.
+* The quad's margins are thin. Setup at SS is +5.0 ps (functional mode), hold
+  at FF +7.8 ps, and flat hold across the hierarchy +1.76 ps at SS (run top-23
+  with slice-16). The mean clock arrival of the port registers on ``clk`` is
+  574 ps at SS, so the 5% derates take about 57 ps from each port path; the
+  port budgets in this document leave no room for a larger insertion at the
+  chip's clock root than the quad's own.
+* The register clock is balanced to the core clock after routing, on
+  extracted parasitics (626.6 ps against 617.5 ps for the latest core arm at
+  SS in run top-23). A chip clock controller that delivers ``reg_clk`` later
+  than ``clk`` at the quad's ports takes that difference from every crossing
+  into the core clock.
 * The SRAM timing views are typical only (10% derate in place of 5%), and the
   SRAMs' power is a fixed figure from the specification, so every slack,
   power and IR figure that touches an SRAM is an estimate.

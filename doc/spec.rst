@@ -513,7 +513,10 @@ margin, and its hold repair keeps the setup margin, so that hold buffers stand
 behind the fork on the short paths. Run top-22 took the request paths out of
 the flat misses, but it had put -40 ps on the register-driven inputs as well:
 the configuration inputs then took seven hold buffers (230 ps at SS) inside
-the slice, and those from the west block into slice 3 missed setup by 29.5 ps.
+the slice, and those from the west block into slice 3 missed setup by 29.5 ps. With
+the -40 ps minimum on the pin-driven inputs alone, as in the table above,
+flat timing passes in both modes at SS and FF (run top-23 with slice-16:
+functional setup +5.05 ps and hold +1.76 ps at SS, hold +4.00 ps at FF).
 
 Each domain has its own active-low reset, and both its assertion and release
 pass through a two-flop synchronizer, so the whole domain enters and leaves

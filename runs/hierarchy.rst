@@ -133,9 +133,145 @@ south arm, 16 pins over 100.5 um, and two leaves of ``reg_clk`` over 85 and
 112 um). Its ECO read setup into the slices 111 to 133 ps on extracted
 parasitics (37 to 56 ps after the ECO of top-21) and hold into them 2.3 to
 8.7 ps above its allowance, and swapped one slice clock buffer. Its setup walks
-then had 254 endpoints under the 5 ps aim (51 in top-22), mostly
-``u_registers/response_data`` and the bandwidth unit's token counters, and
-were still running 50 minutes into the stage when this record was written.
+then had 254 endpoints under the 5 ps aim (51 in top-22), and after 61 minutes
+had worked through 51 of them, when the session that ran it ended.
+
+Top-23: the register clock on extracted parasitics
+--------------------------------------------------
+
+Cause. A development session of OpenSTA on top-23's routed database and its
+extraction, in the ECO's setting, read setup -65.0 ps at SS (TNS -4,794.5 ps),
+on ``u_registers/throttle_rate[156]`` into
+``u_bandwidth/g_class[13].tokens[9]``::
+
+  651.9   clock network delay, reg_clk (launch, late)
+  519.8   clock network delay, clk (capture, early)
+  1530.2  data arrival time
+  1465.2  data required time
+  -65.0   slack (VIOLATED)
+
+The two clocks enter on their own ports, so no common path is credited and the
+5% derates apply to the whole of both trees. Mean clock arrivals at SS, by arm
+(same session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Global route stage (its estimate)
+     - Routed, placement estimate
+     - Routed, extraction
+   * - ``clk``, west / south / east arm
+     - 664.8 / 669.5 / 662.9 ps
+     - 596.8 / 607.5 / 605.8 ps
+     - 606.5 / 617.5 / 616.9 ps
+   * - ``reg_clk``
+     - 625.4 ps, then two buffers added
+     - 666.1 ps
+     - 661.8 ps
+
+The global route stage balances the register clock to the latest core arm on
+global-route parasitics, which read the core arms 50 to 60 ps later than
+extraction; the register clock's delay lies in its chain of 17 buffers, and
+moved by less than 5 ps. Its two added buffers therefore left the register
+clock 44 ps after the latest core arm once routed, and every path from it into
+the core clock lost that much. The clock-gated registers were not the cause:
+their means at the tree stage lay within 37 ps of the free registers' (613.1 ps)
+and moved with the rest.
+
+Change (``flow/top/eco.tcl``): the ECO swaps the register clock's delay buffers
+to the next faster flavour, from the port, while the register clock's mean
+stands more than 12 ps after the latest core arm and hold from its registers
+keeps 5 ps at SS and FF. The swaps need no routing. On top-23's routed
+database, nine swaps (BUFx4 LVT to SLVT, 3.9 ps each) took the register clock
+from 661.8 to 626.6 ps; before any other swap, setup read -29.9 ps at SS (TNS
+-438.0 ps, 62 endpoints under 5 ps) and hold from the register clock 21.4 ps.
+
+Top-23's ECO with the change: 505 s. Nine register clock buffers and one slice
+clock buffer swapped, no hold swap, 29 setup swaps on 62 endpoints, none left
+under 0.5 ps, no pin over 300 ps of slew; setup +5.0 ps at SS and hold +7.8 ps
+at the ECO's last reading. The one-corner setup stage took 78 s.
+
+Top-23, ``signoff run --record`` on the quad (slice-16's run below it):
+SIGNOFF PASS, 30 checks, the quad's rows of ``signoff.csv`` written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - setup, functional mode
+     - +5.0 ps
+     - +97.6 ps
+     - +137.5 ps
+   * - hold, both modes
+     - +20.9 ps
+     - +17.8 ps
+     - +7.8 ps
+   * - output setup, functional mode
+     - +40.2 ps
+     - +120.9 ps
+     - +166.6 ps
+   * - setup, shift mode
+     - +382.6 ps
+     - +569.1 ps
+     - +665.9 ps
+   * - port register skew on ``clk``
+     - 36.8 ps
+     - 32.7 ps
+     - 30.0 ps
+
+Clock slew 49.3 ps at TT (limit 60; 59.8 ps in top-21, 71.3 ps in top-22),
+worst signal slew 283.3 ps at SS, IR drop 1.503% (VDD) and 1.522% (VSS)
+against 1.8%, 242.5 mW under the virus, mean clock arrival of the port
+registers on ``clk`` 574 ps at SS, 3,565.6 um2 of the top's own cells, wire
+length 298,531 um, mutants 28 of 30 and 20 of 20, ``drc`` on 231 of 1,152
+windows. The worst setup path is ``u_registers/last_grant_write`` into
+``response_data[18]``; the worst hold at FF is a scan shift path in the
+register file's throttle rates.
+
+Own scripts on the same databases (``make own-checks``): every one passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/flat_sta.py``
+     - pass: functional setup +5.05 ps at SS and +137.47 ps at FF, hold
+       +1.76 ps at SS and +4.00 ps at FF; shift mode setup +100.43 ps at SS,
+       hold as in the functional mode
+   * - ``scripts/scan_shift.py``
+     - pass: slice 8 chains of 497 to 500 flops, quad 40 chains of 300 to 500
+   * - ``scripts/reset_xcheck.sh``, RTL and routed netlists
+     - pass
+   * - ``scripts/slvt_share.py``
+     - pass: slice 12.56%, top's own 2.48%, quad 10.63% (limit 32%)
+   * - ``scripts/ir_phases.py``
+     - pass: at 1.25 times the virus power the top reads 1.86% / 1.86%
+       (nominal phase) and 1.84% / 1.84% (swapped); stacked with the slice
+       2.49% / 2.46% and 2.47% / 2.45%, against 3%
+
+The worst flat hold path runs from ``req1_payload[41]`` into slice 1's
+``u_port.head_line[2]``, +1.76 ps at SS. The flat setup miss of top-21
+(-11.20 ps on the request inputs) and of top-22 (-29.50 ps on the configuration
+inputs into slice 3) are both gone; the ``flat_sta`` row, the last in
+``signoff/pending``, is removed.
+
+Memory BIST at gate level: sign-off's ``gatesim`` check of top-23 ran the
+bench on the final netlist of the quad (the slices' final netlists inside),
+every test from four seeds, the ``bist`` run among them, and all passed. The
+``bist`` run from seed 1, as the bench printed it (status ``01f``: done set
+for the four slices and the top, no fail bit)::
+
+  NOTE 4999.500 ns cycle 5000: core logic in reset, 0 requests in flight dropped
+  NOTE 9597.300 ns cycle 9597: BIST done after about 3100 cycles, status 01f
+  NOTE 10197.300 ns cycle 10197: ports stopped 45 cycles after Update-DR, 40 commands of the last 10 cycles only counted
+  NOTE 10199.500 ns cycle 10200: core logic in reset, 0 requests in flight dropped
+  test bist: 12631 cycles, 4212 commands checked (1750 RETRY), 867 memory requests, 0 errors
+  BENCH PASS
 
 ``slice_gds.png`` is now drawn from the GDS of slice-16 (``flow/common/gds_image.py``);
-``top_gds.png`` is still that of top-21.
+``top_gds.png`` is drawn from the GDS of top-23.

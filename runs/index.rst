@@ -415,21 +415,22 @@ count of violations left.
      - 30,901
    * - top-23
      - top
-     - on slice-16, wide clock leaves split; in its ECO at the time of this table
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - on slice-16, wide clock leaves split, ECO bringing the register clock back to the core clock on extracted parasitics; sign-off: SIGNOFF PASS; flat timing passes (setup +5.05 ps at SS, hold +1.76 ps at SS)
+     - +5.0 (sign-off, SS)
+     - 0
+     - +20.9 (sign-off, SS); +7.8 (FF)
+     - 0
+     - 0
+     - 3,565.6
+     - 29,280
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
 (top-3 to top-8), `closure.rst`_ (slice-10 to slice-13 and top-9 to top-20,
 the top grid study and the ECO trials), `release.rst`_ (release runs,
 slice-14 and top-21) and `hierarchy.rst`_ (slice-15, slice-16, top-22 and
-top-23: the slice's port budgets from flat timing).
+top-23: the slice's port budgets from flat timing, and the register clock
+on extracted parasitics).
 
 .. _release.rst: release.rst
 .. _hierarchy.rst: hierarchy.rst

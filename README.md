@@ -10,27 +10,22 @@ access port), with 26 SRAM macros in all.
 
 ![routed quad](runs/top_gds.png)
 
-Release 1.0 is not signed off, and the quad of the present flow has no
-sign-off run yet. Flat timing across the hierarchy missed in run top-21
-(-11.20 ps at SS on the request inputs into the slices). The slice's port
-budgets are now taken from flat timing (specification, Slice port budgets;
-runs/hierarchy.rst). The slice built to them (run slice-16) passes its whole
-sign-off run (SIGNOFF PASS) and is recorded in `runs/signoff.csv`. The quad on
-that slice (run top-23) was still in its ECO when this commit was made, so the
-quad's figures below are still those of top-21, built at commit `617c7c0` on
-the previous slice (slice-14), whose `make signoff` from a clean checkout
-repeated byte for byte at both levels (runs/release.rst).
+Both levels are signed off in the working checkout: the slice (run slice-16)
+and the quad on it (run top-23) each print SIGNOFF PASS, and every one of the
+project's own scripts passes, flat timing across the hierarchy among them
+(functional setup +5.05 ps at SS, hold +1.76 ps at SS). The figures below come
+from those two runs, at commit `966ea2f` (flow of `134e7d8`). Release 1.0, one
+`make signoff` from a clean checkout at that commit, is recorded in
+runs/release.rst.
 
 ## Targets and results
 
-Slice figures come from run slice-16 (working checkout, `signoff run --record`,
-which wrote the slice's rows of `runs/signoff.csv`) and quad figures from run
-top-21 (`make signoff` of commit `617c7c0` from an empty build folder, recorded
-by `signoff run --record`), whose slice was slice-14. The SRAM timing views are
-typical-only, so every slack is an estimate. Runs are listed in
-[runs/index.rst](runs/index.rst) and recorded in
-[runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst) and
-[runs/hierarchy.rst](runs/hierarchy.rst).
+Slice figures come from run slice-16 and quad figures from run top-23, each
+from `signoff run --record` in the working checkout, which wrote
+`runs/signoff.csv`. The SRAM timing views are typical-only, so every slack is
+an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and recorded
+in [runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst)
+and [runs/hierarchy.rst](runs/hierarchy.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,20 +33,20 @@ typical-only, so every slack is an estimate. Runs are listed in
 | hit response | at most 6 cycles | 5 cycles | bench run `sustained` |
 | slice setup, SS / TT / FF, functional mode | at least 0 | +13.7 / +135.0 / +187.0 ps | sign-off, slice-16 |
 | slice hold, SS / TT / FF, both modes | at least 0 | +26.4 / +18.5 / +8.9 ps | sign-off, slice-16 |
-| quad setup, SS / TT / FF, functional mode | at least 0 | +5.2 / +122.8 / +162.5 ps; outputs +57.7 ps at SS | sign-off, top-21 |
-| quad hold, SS / TT / FF, both modes | at least 0 | +16.3 / +14.5 / +5.1 ps | sign-off, top-21 |
-| shift mode setup at SS, slice / quad | at least 0 | +210.9 ps (slice-16) / +395.0 ps (top-21) | sign-off |
-| flat timing across the hierarchy | at least 0 | **not met**: functional setup -11.20 ps at SS (four endpoints, TNS -35.16 ps) and +162.5 ps at FF; hold +16.3 ps at SS and +5.1 ps at FF; shift mode passes (top-21 with slice-14). Top-22 with slice-15: request paths pass, configuration inputs into slice 3 -29.50 ps. Top-23 with slice-16: not yet run | `scripts/flat_sta.py` |
-| static IR drop at the virus power, VDD / VSS | slice 0.6%, top 1.8% | slice 0.503% / 0.483% (slice-16); top 1.501% / 1.520% (top-21) | sign-off |
-| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | top alone (limit 2.25%): nominal phase 1.86% / 1.86%, swapped 1.84% / 1.84%; stacked with the slice: nominal 2.45% / 2.56%, swapped 2.44% / 2.55% | `scripts/ir_phases.py`, top-21 with slice-14 |
-| power under the virus | | slice 56.7 mW (slice-16), quad 242.3 mW (top-21) | sign-off |
-| clock slew at TT | 60 ps | slice 45.3 ps (slice-16); top 59.8 ps (top-21) | sign-off |
-| port register skew on `clk` at SS | 50 ps | slice 36.6 ps (slice-16), top 40.3 ps (top-21) | sign-off |
-| signal slew | 320 ps | slice 319.7 ps (slice-16, after the ECO's slew swap), top 261.3 ps (top-21) | sign-off |
+| quad setup, SS / TT / FF, functional mode | at least 0 | +5.0 / +97.6 / +137.5 ps; outputs +40.2 ps at SS | sign-off, top-23 |
+| quad hold, SS / TT / FF, both modes | at least 0 | +20.9 / +17.8 / +7.8 ps | sign-off, top-23 |
+| shift mode setup at SS, slice / quad | at least 0 | +210.9 ps (slice-16) / +382.6 ps (top-23) | sign-off |
+| flat timing across the hierarchy | at least 0 | functional setup +5.05 ps at SS and +137.47 ps at FF; hold +1.76 ps at SS and +4.00 ps at FF; shift mode passes (top-23 with slice-16) | `scripts/flat_sta.py` |
+| static IR drop at the virus power, VDD / VSS | slice 0.6%, top 1.8% | slice 0.503% / 0.483% (slice-16); top 1.503% / 1.522% (top-23) | sign-off |
+| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | top alone (limit 2.25%): nominal phase 1.86% / 1.86%, swapped 1.84% / 1.84%; stacked with the slice: nominal 2.49% / 2.46%, swapped 2.47% / 2.45% | `scripts/ir_phases.py`, top-23 with slice-16 |
+| power under the virus | | slice 56.7 mW (slice-16), quad 242.5 mW (top-23) | sign-off |
+| clock slew at TT | 60 ps | slice 45.3 ps (slice-16); top 49.3 ps (top-23) | sign-off |
+| port register skew on `clk` at SS | 50 ps | slice 36.6 ps (slice-16), top 36.8 ps (top-23) | sign-off |
+| signal slew | 320 ps | slice 319.7 ps (slice-16, after the ECO's slew swap), top 283.3 ps (top-23) | sign-off |
 | DRC, LVS, equivalence, gate-level bench, macros, grid | clean | pass at both levels | sign-off |
 | outline | slice 21,400 um2, quad 113,500 um2 | slice 104.22 x 205.20 um (21,386 um2), quad 476.28 x 238.14 um (113,421 um2) | sign-off goals |
-| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,847 / 30,901 (slice-16); top's own 24,167 / 30,316, quad 152,368 placed (top-21) | sign-off, `scripts/slvt_share.py` |
-| SLVT share of cells | at most 32% | slice 12.57%, top's own 2.32%, quad 10.53% | `scripts/slvt_share.py` |
+| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,847 / 30,901 (slice-16); top's own 24,167 / 29,280, quad 152,884 placed (top-23) | sign-off, `scripts/slvt_share.py` |
+| SLVT share of cells | at most 32% | slice 12.56%, top's own 2.48%, quad 10.63% (top-23 with slice-16) | `scripts/slvt_share.py` |
 | scan | every flop but the TAP and the synchronizers' first stages | slice 3,997 flops on 8 chains, quad 40 chains of 300 to 500 flops; shift simulation passes | `scripts/scan_shift.py` |
 | no unknown control output after reset | none | none on RTL and on both routed netlists | `scripts/reset_xcheck.sh` |
 | coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.32% / 99.78% and 99.29% | sign-off |
@@ -72,9 +67,12 @@ scan shift simulation (`scripts/scan_shift.py`), four-state reset check
 levels (`scripts/ir_phases.py`), IR maps (`scripts/ir_map.py`) and cells by
 unit (`scripts/cells_by_unit.py`). The flow repeated byte for byte from an
 empty build folder at both levels at `617c7c0`, the GDS headers aside; the
-GDS dates are now cleared (`flow/common/gds_dates.py`). On that build the slice (run slice-14)
-passes every sign-off check, and the quad (run top-21) every sign-off check
-and every own script but flat timing.
+GDS dates are now cleared (`flow/common/gds_dates.py`). The slice's port
+budgets are derived from flat timing (specification, Slice port budgets). On
+the present flow the slice (run slice-16) and the quad (run top-23) pass every
+sign-off check and every own script; slice-16's ECO, final database, GDS and
+views came out byte for byte the same when rebuilt by `make` in the working
+checkout.
 
 RTL freeze: the RTL of commit `096973b` was frozen. The memory port stage
 (`dc82c5a`) and the bandwidth unit's return to per-class charging (`0dcc269`)
@@ -83,35 +81,22 @@ message; the RTL of `0dcc269` is the frozen RTL now.
 
 Open:
 
-- Flat timing (`scripts/flat_sta.py`) missed functional setup at SS by
-  11.20 ps on `req*_payload[46]` into the `req_ready` register of slices 0, 2
-  and 3 (top-21 with slice-14), where sign-off with the slice's timing views
-  passed. The slice's budgets are now derived from flat timing (specification,
-  Slice port budgets). Top-22 with slice-15 passed the request paths but missed
-  29.50 ps on the configuration inputs into slice 3, because its -40 ps hold
-  budget had put seven hold buffers behind those pins; slice-16 keeps that
-  budget on the pin-driven inputs alone. Top-23 on slice-16 has not reached
-  sign-off or flat timing yet. The miss stands in `signoff/pending`.
-- The quad of the present flow (top-23) was still in its ECO at this commit:
-  with the setup walks taken again (runs/hierarchy.rst), its setup ECO had
-  254 endpoints under its 5 ps aim, against 51 in top-22, and had run 50
-  minutes. Top-22 had failed sign-off on clock slew alone (71.3 ps at TT on
-  one leaf of the south strip whose 16 register pins spread over 100 um); the
-  tree stage now splits such leaves (three in top-23), and no sign-off run
-  has judged that yet.
-- The quad's timing margins are thin: setup +5.2 ps at SS, hold +5.1 ps at FF,
-  clock slew 59.8 ps at TT against 60 ps (top-21). The top's clock insertion is
-  627 ps at SS, so the 5% derates take about 60 ps from every port path; the
-  insertion-delay work (clock nets on upper layers with their own rule,
-  stronger trunk drivers) has not been done.
-- The top's ECO now reads the routed parasitics before its constraints, as
-  sign-off does (top-22 on); an earlier trial of that order had left hold at FF
-  1.9 ps lower (runs/closure.rst). The top's ECO keeps its own copy of the slew
-  swap that the slice's ECO now takes from `flow/common/slew_swap.tcl`.
-- Routing moves the request inputs into the slices later than the
-  global-route estimate, which puts the top's arms late; the ECO takes it back
-  by swapping the slices' own clock buffers to a faster flavour
-  (runs/closure.rst).
+- Release 1.0: the clean-checkout `make signoff` at `966ea2f` is recorded in
+  runs/release.rst; the `--release` runs at both levels follow it there.
+- The quad's margins are thin: setup +5.0 ps at SS and hold +7.8 ps at FF in
+  sign-off, flat hold +1.76 ps at SS (top-23). The mean clock arrival of the
+  quad's port registers on `clk` is 574 ps at SS, so the 5% derates take
+  about 57 ps from every path between clocks or levels that shares no clock
+  path; the insertion-delay work (clock nets on upper layers with their own
+  rule, stronger trunk drivers) has not been done.
+- Global-route parasitics read the core clock's arms 50 to 60 ps later at SS
+  than extraction does (top-23), so the balancing done at global route is off
+  by that much once routed. The ECO takes it back on extracted parasitics by
+  threshold-voltage swaps: the register clock's delay buffers, and the slices'
+  own clock buffers (runs/hierarchy.rst, runs/closure.rst). The balancing at
+  global route itself is unchanged.
+- The top's ECO keeps its own copy of the slew swap that the slice's ECO takes
+  from `flow/common/slew_swap.tcl`.
 - Not open any more but not from grid work: the slice's IR drop keeps 16% of
   its 0.6% share on VDD (0.503%, slice-16), more than the 10% aimed at. The margin came with the new cell placement of
   slice-15 and slice-16, not from work on the grid; its peak is still a leaf
@@ -121,6 +106,7 @@ Open:
 - The ECO of both levels swaps threshold-voltage flavours only, the top's also
   on slew after routing; a trial with buffers and an incremental route on the
   top's routed database stopped with DRT-1231 (runs/closure.rst).
+
 Known weaknesses:
 
 - Two mutants of the quad's draw survive, and no test at the ports can catch
