@@ -27,15 +27,15 @@ Levels
      - ``slc_slice``
      - ``u_slice0`` to ``u_slice3``, hardened once and placed four times
      - 25,847
-     - 30,513
+     - 30,901
    * - Top
      - ``slc_quad``
      - one
      - 24,167 of its own
-     - 30,316 of its own
+     - 29,280 of its own
 
 Cell counts are standard cells without taps, fill or macros, as placed in runs
-slice-14 and top-21. The plan was 22,000 cells for a slice and 12,000 for the
+slice-16 and top-23 (``scripts/slvt_share.py``). The plan was 22,000 cells for a slice and 12,000 for the
 top's own logic.
 
 The slice is instantiated without parameter overrides. Its tracker size is the
@@ -482,11 +482,13 @@ budgets of 500 ps and 0 ps at the slice) and top-22 with slice-15.
      - 450 (``miss_ready``) or 500 / 0 ps
      -
      - Driven from the top's registers, whose clock-to-output alone exceeds the
-       44 ps at FF. Maxima passed flat timing in runs top-21 and slice-14.
+       44 ps at FF. Maxima passed flat timing in runs top-21 and slice-14, and in
+       top-23 with slice-16.
    * - ``req_ready``
      -
      - 500 / 0 ps
-     - Passed flat timing at SS and FF in runs top-21 and slice-14.
+     - Passed flat timing at SS and FF in runs top-21 and slice-14, and in top-23
+       with slice-16.
    * - ``cmd_valid``, ``cmd_payload``
      -
      - 460 / 0 ps

@@ -216,3 +216,44 @@ beside the upper corners of those SRAMs (VSS 0.557% at ``clkbuf_leaf_17_clk_regs
 aimed at. The after-maps are ``slice13_vdd.png``, ``slice13_vss.png``,
 ``top16_vdd.png`` and ``top16_vss.png``, drawn by the commands above on the
 same scale.
+
+Maps of the signed-off runs (slice-16 and top-23)
+-------------------------------------------------
+
+Drawn by the same commands, on the same scale, from the voltage files of
+slice-16's and top-23's sign-off runs (the runs of ``runs/signoff.csv``). The
+grid is that of the hot-spot work above; the slice's margin grew with the cell
+placement of slice-15 and slice-16, not from a change of the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - Run
+     - Rail
+     - Worst drop
+     - Worst node
+   * - ``slice16_vdd.png``
+     - slice-16, sign-off
+     - VDD
+     - 0.503%
+     - (82.9, 118.5) um
+   * - ``slice16_vss.png``
+     - slice-16, sign-off
+     - VSS
+     - 0.483%
+     - (82.8, 118.3) um
+   * - ``top23_vdd.png``
+     - top-23, sign-off, nominal phase
+     - VDD
+     - 1.503%
+     - ``u_slice1`` (190.3, 128.9) um
+   * - ``top23_vss.png``
+     - top-23, sign-off, nominal phase
+     - VSS
+     - 1.522%
+     - ``u_slice2`` (302.7, 128.5) um
+
+At 1.25 times the virus power (``scripts/ir_phases.py`` on top-23 with
+slice-16) the top reads 1.86% / 1.86% at the nominal phase and 1.84% / 1.84%
+at the swapped one, and the stack 2.49% / 2.46% and 2.47% / 2.45%, against 3%.
