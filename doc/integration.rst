@@ -287,16 +287,17 @@ throttles   output   -29.6          -32.9
 The model is optimistic by 72 to 101 ps on the inputs and pessimistic by 20 to
 41 ps on the outputs (one exception, the request outputs' hold). Flat timing
 puts the 5% derates on the quad's own clock tree, and the model holds one
-clock-to-port arc without them. A second cause lies in the read-back itself:
-its flat side takes each budget from the register at the mean arrival of all
-``clk`` registers, the slices' included (644.8 ps at SS), where the quad's
-sign-off takes it from the top's own port registers (mean 574 ps at SS), so
-the flat side's budgets are measured from a clock about 70 ps later than
-sign-off's. How much of each difference comes from either cause has not been
-separated. The chip's timing should therefore take
-the quad's ports from the flat netlist and its SPEF, with the quad's own
-constraints; where it uses the model, it should take 101 ps from every
-input's hold slack and 87 ps from its setup slack.
+clock-to-port arc without them. The read-back measures both sides from one
+clock arrival: its flat side takes each budget from the register nearest the
+mean arrival of all ``clk`` registers, the slices' flops included (644.8 ps at
+SS), and the model's "moved" reading adds that same arrival. The differences
+therefore compare like with like, but the read-back's absolute flat slacks are
+not sign-off's, whose budgets count from the top's own registers (574 ps at
+SS); ``scripts/flat_sta.py`` times the flat netlist against sign-off's
+reference registers. The chip's timing should take the quad's ports from the
+flat netlist and its SPEF, with the quad's own constraints; where it uses the
+model, it should take 87 ps from every input's setup slack and 101 ps from
+its hold slack.
 
 Known limits
 ------------
