@@ -237,12 +237,12 @@ placement of slice-15 and slice-16, not from a change of the grid.
      - slice-16, sign-off
      - VDD
      - 0.503%
-     - (82.9, 118.5) um
+     - ``clkbuf_leaf_18_clk_regs_macro`` (82.9, 118.5) um
    * - ``slice16_vss.png``
      - slice-16, sign-off
      - VSS
      - 0.483%
-     - (82.8, 118.3) um
+     - ``clkbuf_leaf_18_clk_regs_macro`` (82.9, 118.3) um
    * - ``top23_vdd.png``
      - top-23, sign-off, nominal phase
      - VDD
