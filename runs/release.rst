@@ -274,3 +274,115 @@ second run's figures are in ``runs/signoff.csv``.
 
 No ``make signoff`` has yet run at the commit that holds these records, and no
 ``--release`` run was made, because the quad's flat timing still misses.
+
+Release 1.0 at ``966ea2f``
+--------------------------
+
+:Commit: ``966ea2f`` (flow of ``134e7d8``; the quad's rows of ``signoff.csv``
+   from run top-23)
+:Command: ``make signoff`` in a clean clone with an empty build folder and an
+   empty home directory, four flow threads, then ``signoff run --release`` at
+   both levels
+:Duration: 9,101 s (2 h 32 min) for ``make signoff``, exit status 0
+:Runs: the clone rebuilt slice-16 and top-23
+
+Stage times: slice synthesis 102 s, placement 141 s, clock tree 323 s, global
+route 156 s, detailed routing 2,634 s, ECO 367 s; top synthesis 64 s,
+placement 178 s, clock tree 346 s, global route 238 s, detailed routing
+2,007 s, ECO 371 s, one-corner setup stage 69 s.
+
+Against the working checkout's builds of slice-16 and top-23, which were signed
+off with ``--record``:
+
+* slice: ``5_2_droute.odb`` (``34720be009d6498b``), ``5_3_eco.odb``
+  (``43afa63e7f97608e``), ``final.gds`` (``e28f3729ecde3377``) and the Liberty
+  and LEF views are byte for byte the same;
+* top: ``final.v``, ``final.def`` and ``final.gds`` (``e487d1aa4621f854``)
+  are byte for byte the same, and so is every line of the two ECO logs. The
+  ``.odb`` files differ from detailed routing on in 52 bytes of 69.7 MB, with
+  the same DEF written from them;
+* the quad's sign-off reports give the same figures and item texts, but for
+  paths and a run time.
+
+``slc_slice``: SIGNOFF PASS, 29 checks passed (``lock`` and ``record`` among
+them; ``record`` 18 of 18 figures within bounds).
+
+``slc_quad``: SIGNOFF PASS, 31 checks passed (``lock``, ``levels``, ``goals``
+and ``record`` among them; ``record`` 18 of 18).
+
+.. list-table:: Figures of the release run
+   :header-rows: 1
+
+   * - Figure
+     - slice (slice-16)
+     - quad (top-23)
+   * - setup slack, functional, SS / TT / FF
+     - +13.7 / +135.0 / +187.0 ps
+     - +5.0 / +97.6 / +137.5 ps
+   * - hold slack, both modes, SS / TT / FF
+     - +26.4 / +18.5 / +8.9 ps
+     - +20.9 / +17.8 / +7.8 ps
+   * - output setup at SS
+     - +64.1 ps
+     - +40.2 ps
+   * - shift mode setup at SS
+     - +210.9 ps
+     - +382.6 ps
+   * - clock slew at TT (limit 60 ps)
+     - 45.3 ps
+     - 49.3 ps
+   * - port register skew on ``clk`` at SS (limit 50 ps)
+     - 36.6 ps
+     - 36.8 ps
+   * - worst signal slew (limit 320 ps)
+     - 319.7 ps
+     - 283.3 ps
+   * - IR drop, VDD / VSS
+     - 0.503% / 0.483%
+     - 1.503% / 1.522%
+   * - power under the virus
+     - 56.7 mW
+     - 242.5 mW
+   * - cells at synthesis / placed
+     - 25,847 / 30,901
+     - 24,167 / 29,280 of the top's own, 152,884 in all
+   * - cell area
+     - 4,199.3 um2
+     - 3,565.6 um2
+   * - wire length
+     - 261,606 um
+     - 298,531 um
+
+Own scripts (``make own-checks``), on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/scan_shift.py``
+     - pass: slice 8 chains of 497 to 500 flops, quad 40 chains of 300 to 500
+   * - ``scripts/reset_xcheck.sh``, RTL and routed netlists
+     - pass
+   * - ``scripts/flat_sta.py``
+     - pass: functional setup +5.05 ps at SS and +137.47 ps at FF, hold
+       +1.76 ps at SS and +4.00 ps at FF; shift mode setup +100.43 ps at SS
+       and +492.63 ps at FF, hold as in the functional mode
+   * - ``scripts/slvt_share.py``
+     - pass: slice 12.56%, top's own 2.48%, quad 10.63%
+   * - ``scripts/ir_phases.py``
+     - pass: at 1.25 times the virus power the top reads 1.86% / 1.86%
+       (nominal phase) and 1.84% / 1.84% (swapped); stacked with the slice
+       2.49% / 2.46% and 2.47% / 2.45%, against 3%
+
+Release bars: after ``make signoff``, in the same clone and home directory,
+``signoff run --release`` printed SIGNOFF PASS at ``slc_slice`` (29 checks
+passed, 762 s) and then at ``slc_quad`` (31 checks passed, 1,256 s;
+``levels`` read the slice's release run). Nothing is open: ``signoff/pending``
+does not exist at this commit. A first slice ``--release`` run, started in the
+same clone once the slice's own sign-off had passed and written to
+``build/signoff/slc_slice_release``, also printed SIGNOFF PASS (29 checks,
+1,196 s), beside the top's flow.
+
+Release 1.0 is therefore commit ``966ea2f``, signed off at both levels. Every
+commit after it changes records and documents only.

@@ -10,19 +10,22 @@ access port), with 26 SRAM macros in all.
 
 ![routed quad](runs/top_gds.png)
 
-Both levels are signed off in the working checkout: the slice (run slice-16)
-and the quad on it (run top-23) each print SIGNOFF PASS, and every one of the
-project's own scripts passes, flat timing across the hierarchy among them
-(functional setup +5.05 ps at SS, hold +1.76 ps at SS). The figures below come
-from those two runs, at commit `966ea2f` (flow of `134e7d8`). Release 1.0, one
-`make signoff` from a clean checkout at that commit, is recorded in
-runs/release.rst.
+Release 1.0 is commit `966ea2f`. One `make signoff` at that commit, from a
+clean checkout with an empty build folder and an empty home directory,
+printed SIGNOFF PASS at `slc_slice` and then at `slc_quad`, and every one of
+the project's own scripts passed, flat timing across the hierarchy among them
+(functional setup +5.05 ps at SS, hold +1.76 ps at SS). `signoff run
+--release` then printed SIGNOFF PASS at both levels (runs/release.rst). The
+release run rebuilt runs slice-16 and top-23, the slice byte for byte and the
+quad's netlist, DEF and GDS byte for byte; the figures below are those runs'.
+Commits after `966ea2f` change records and documents only.
 
 ## Targets and results
 
 Slice figures come from run slice-16 and quad figures from run top-23, each
 from `signoff run --record` in the working checkout, which wrote
-`runs/signoff.csv`. The SRAM timing views are typical-only, so every slack is
+`runs/signoff.csv`, and the release run at `966ea2f` repeated every one of
+them (its `record` checks passed 18 of 18 at both levels). The SRAM timing views are typical-only, so every slack is
 an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and recorded
 in [runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst)
 and [runs/hierarchy.rst](runs/hierarchy.rst).
@@ -70,9 +73,8 @@ empty build folder at both levels at `617c7c0`, the GDS headers aside; the
 GDS dates are now cleared (`flow/common/gds_dates.py`). The slice's port
 budgets are derived from flat timing (specification, Slice port budgets). On
 the present flow the slice (run slice-16) and the quad (run top-23) pass every
-sign-off check and every own script; slice-16's ECO, final database, GDS and
-views came out byte for byte the same when rebuilt by `make` in the working
-checkout.
+sign-off check and every own script, and release 1.0 (`966ea2f`) repeated them
+from a clean checkout, the release bars included.
 
 RTL freeze: the RTL of commit `096973b` was frozen. The memory port stage
 (`dc82c5a`) and the bandwidth unit's return to per-class charging (`0dcc269`)
@@ -81,14 +83,15 @@ message; the RTL of `0dcc269` is the frozen RTL now.
 
 Open:
 
-- Release 1.0: the clean-checkout `make signoff` at `966ea2f` is recorded in
-  runs/release.rst; the `--release` runs at both levels follow it there.
 - The quad's margins are thin: setup +5.0 ps at SS and hold +7.8 ps at FF in
   sign-off, flat hold +1.76 ps at SS (top-23). The mean clock arrival of the
   quad's port registers on `clk` is 574 ps at SS, so the 5% derates take
   about 57 ps from every path between clocks or levels that shares no clock
-  path; the insertion-delay work (clock nets on upper layers with their own
-  rule, stronger trunk drivers) has not been done.
+  path. The insertion comes mostly from the slices' trunk: the clock enters at
+  the west edge and runs about 400 um east to slice 3, and slices 0 to 2 take
+  7, 5 and 3 delay buffers to match it. The insertion-delay work (a feed at
+  the middle of the quad or an H-tree to the slice pins, clock nets on upper
+  layers with their own rule) has not been done.
 - Global-route parasitics read the core clock's arms 50 to 60 ps later at SS
   than extraction does (top-23), so the balancing done at global route is off
   by that much once routed. The ECO takes it back on extracted parasitics by
@@ -133,6 +136,11 @@ Known weaknesses:
 - The scan shift simulation uses zero-delay cell models with a 10 ps
   clock-to-output step on flip-flops, so it checks chain order and length,
   not hold.
+- `make handoff-read` times the flat netlist against the register nearest
+  the mean arrival of all `clk` registers, the slices' flops included
+  (644.8 ps at SS, top-23), not sign-off's reference (574 ps). Its model-minus-
+  flat differences compare like with like, but its absolute flat slacks are
+  not sign-off's (integration notes).
 - A checkerboard bump array gives a copy of the quad two phases: the quad's
   origin must lie on the chip's bump grid (integration notes).
 
