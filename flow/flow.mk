@@ -5,7 +5,7 @@ slice_build := $(slice_project)/build/slice
 slice_stamps := $(slice_build)/stamps
 slice_logs := $(slice_build)/logs/stages
 slice_synthesized := $(slice_build)/results/asap7/slice/base/1_synth.odb
-slice_threads := 4
+slice_threads := 8
 
 slice_rtl = $(sort $(wildcard $(slice_project)/rtl/common/*.sv)) $(sort $(wildcard $(slice_project)/rtl/slice/*.sv))
 slice_sdc := $(slice_project)/constraints/slc_slice.sdc

@@ -76,13 +76,13 @@ reason = "tied at the top to the quad number strap and the slice's own number, s
 # payload fields that carry no information from this slice
 [[allow]]
 what = "constant_output"
-names = ["miss_payload[3]", "miss_payload[4]", "miss_payload[16]", "miss_payload[17]", "miss_payload[18]", "miss_payload[19]", "miss_payload[20]", "miss_payload[21]", "miss_payload[22]", "miss_payload[23]", "miss_payload[24]", "miss_payload[25]", "miss_payload[26]", "miss_payload[27]", "miss_payload[28]", "miss_payload[29]", "miss_payload[30]", "miss_payload[31]", "miss_payload[77]", "miss_payload[78]", "miss_payload[79]"]
-reason = "memory ID bits 31:16 are zero, the tracker entry of an 8-entry tracker leaves ID bits 4:3 at zero, and the opcode is 0 or 1 (interface specification, memory payload)"
+names = ["miss_payload[3]", "miss_payload[4]", "miss_payload[77]", "miss_payload[78]", "miss_payload[79]"]
+reason = "the tracker entry of an 8-entry tracker leaves ID bits 4:3 at zero, and the opcode is 0 or 1 (interface specification, memory payload)"
 
 [[allow]]
 what = "unread_input"
-names = ["req_payload[5]", "req_payload[6]", "req_payload[7]", "req_payload[8]", "req_payload[9]", "req_payload[10]", "req_payload[11]", "req_payload[16]", "req_payload[17]", "req_payload[18]", "req_payload[19]", "req_payload[20]", "req_payload[21]", "req_payload[22]", "req_payload[23]", "req_payload[24]", "req_payload[25]", "req_payload[26]", "req_payload[27]", "req_payload[28]", "req_payload[29]", "req_payload[30]", "req_payload[31]"]
-reason = "a FILL is matched by its entry and reset generation only, since the memory side returns it to the slice that owns the line; ID bits 31:16 are zero and the ID of other requests is not used (interface specification, request and memory payloads)"
+names = ["req_payload[5]", "req_payload[6]", "req_payload[7]", "req_payload[8]", "req_payload[9]", "req_payload[10]", "req_payload[11]"]
+reason = "a FILL is matched by its entry (ID bits 4:0) and reset generation (ID bits 31:12) only, since the memory side returns it to the slice that owns the line; the slice bits of the ID are not read, and the ID of other requests is not used (interface specification, request and memory payloads)"
 
 [[allow]]
 what = "unread_input"

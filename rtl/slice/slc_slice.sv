@@ -4,7 +4,7 @@ module slc_slice #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic [6:0]  slice_id,
-  input  logic [3:0]  cfg_generation,
+  input  logic [19:0] cfg_generation,
 
   input  logic        req_valid,
   input  logic [79:0] req_payload,
@@ -81,7 +81,7 @@ module slc_slice #(
   logic [3:0]      head_class;
   logic [32:0]     head_line;
   logic [4:0]      head_entry;
-  logic [3:0]      head_generation;
+  logic            head_current;
   logic            head_matched;
   logic [4:1]      stage_valid;
   logic [4:1]      stage_read;
@@ -96,6 +96,7 @@ module slc_slice #(
     .rst_n(rst_n),
     .scan_en(scan_en),
     .slice_id(slice_id),
+    .cfg_generation(cfg_generation),
     .accept_allowed(accept_allowed),
     .req_valid(req_valid),
     .req_payload(req_payload),
@@ -110,7 +111,7 @@ module slc_slice #(
     .head_class(head_class),
     .head_line(head_line),
     .head_entry(head_entry),
-    .head_generation(head_generation),
+    .head_current(head_current),
     .head_matched(head_matched),
     .stage_valid(stage_valid),
     .stage_read(stage_read),
@@ -236,7 +237,6 @@ module slc_slice #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .cfg_generation(cfg_generation),
     .head_go(head_go),
     .head_read(head_read),
     .head_write(head_write),
@@ -247,7 +247,7 @@ module slc_slice #(
     .head_class(head_class),
     .head_line(head_line),
     .head_entry(head_entry),
-    .head_generation(head_generation),
+    .head_current(head_current),
     .head_matched(head_matched),
     .lookup_waiting(lookup_waiting),
     .lookup_line(lookup_line),

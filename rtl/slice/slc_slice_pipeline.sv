@@ -4,7 +4,6 @@ module slc_slice_pipeline #(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
-  input  logic [3:0]      cfg_generation,
 
   input  logic            head_go,
   input  logic            head_read,
@@ -16,7 +15,7 @@ module slc_slice_pipeline #(
   input  logic [3:0]      head_class,
   input  logic [32:0]     head_line,
   input  logic [4:0]      head_entry,
-  input  logic [3:0]      head_generation,
+  input  logic            head_current,
   output logic            head_matched,
 
   input  logic            lookup_waiting,
@@ -161,7 +160,7 @@ module slc_slice_pipeline #(
 
   always_comb begin
     c0_waiting = (32'(head_entry) < ENTRIES) & lookup_waiting & (lookup_line == head_line);
-    c0_matched = head_fill & ~head_error & (head_generation == cfg_generation) & c0_waiting;
+    c0_matched = head_fill & ~head_error & head_current & c0_waiting;
     c0_class = head_fill ? lookup_class : head_class;
     c0_keep = c0_matched & lookup_way_valid & lookup_in_mask;
     c0_choose = c0_matched & ~c0_keep;

@@ -3,6 +3,7 @@ module slc_slice_port (
   input  logic            rst_n,
   input  logic            scan_en,
   input  logic [6:0]      slice_id,
+  input  logic [19:0]     cfg_generation,
   input  logic            accept_allowed,
 
   input  logic            req_valid,
@@ -19,7 +20,7 @@ module slc_slice_port (
   output logic [3:0]      head_class,
   output logic [32:0]     head_line,
   output logic [4:0]      head_entry,
-  output logic [3:0]      head_generation,
+  output logic            head_current,
   input  logic            head_matched,
 
   input  logic [4:1]      stage_valid,
@@ -57,7 +58,7 @@ module slc_slice_port (
     head_class <= req_payload[75:72];
     head_line <= req_payload[71:39];
     head_route <= req_payload[38:32];
-    head_generation <= req_payload[15:12];
+    head_current <= req_payload[31:12] == cfg_generation;
     head_entry <= req_payload[4:0];
   end
 

@@ -5,7 +5,7 @@ module slc_slice_tracker #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [6:0]   slice_id,
-  input  logic [3:0]   cfg_generation,
+  input  logic [19:0]  cfg_generation,
 
   input  logic [4:0]   lookup_entry,
   output logic         lookup_waiting,
@@ -368,7 +368,7 @@ module slc_slice_tracker #(
   always_ff @(posedge out_clock) begin
     out_select_q <= pick_q;
     out_read_q <= send_read;
-    out_payload_q <= {3'b0, ~send_read, send_class, send_line, slice_id, 16'b0, cfg_generation, slice_id, send_entry};
+    out_payload_q <= {3'b0, ~send_read, send_class, send_line, slice_id, cfg_generation, slice_id, send_entry};
   end
 
   assign miss_valid = out_valid_q;

@@ -88,8 +88,11 @@ module slc_quad (
     .rst_n_out(tap_rst_n)
   );
 
-  // reset generation, cleared only by both resets together
-  logic [3:0] generation;
+  // Reset generation, ID bits 31:12 of every memory READ. It advances by one when the core reset
+  // asserts and no reset clears it, so a READ sent after any reset carries another generation
+  // than every READ sent before it, until 2^20 core resets have passed. Its power-up value is
+  // arbitrary.
+  logic [19:0] generation;
   logic core_rst_previous;
 
   always_ff @(posedge clk) begin
@@ -97,10 +100,8 @@ module slc_quad (
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n && !register_rst_n) begin
-      generation <= '0;
-    end else if (core_rst_previous && !core_rst_n) begin
-      generation <= generation + 4'd1;
+    if (core_rst_previous && !core_rst_n) begin
+      generation <= generation + 20'd1;
     end
   end
 

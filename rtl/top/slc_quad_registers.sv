@@ -33,7 +33,7 @@ module slc_quad_registers (
   output byte_count_clear,
   output [3:0] byte_count_class,
 
-  input [3:0] generation,
+  input [19:0] generation,
   input slices_initializing,
   input [3:0] slices_in_bist,
 
@@ -149,7 +149,7 @@ module slc_quad_registers (
       6'h00: begin
         case (read_address[3:2])
           2'd0: register_value = BLOCK_ID;
-          2'd2: register_value = {20'd0, generation, slices_in_bist, 2'd0, slices_initializing, core_in_reset};
+          2'd2: register_value = {4'd0, generation, slices_in_bist, 2'd0, slices_initializing, core_in_reset};
           2'd3: register_value = epoch_length;
           default: register_value = '0;
         endcase

@@ -137,7 +137,7 @@ module slc_quad_stack_distance (
   // an event is read, its data registered, and the count written two cycles
   // after the read, so a read may not start in the cycle of a write
   wire update_start = queue_count != '0 && !sweeping && !swap_pending && !write_pending && !hold;
-  wire swap_start = swap_pending && !read_pending && !write_pending && !hold;
+  wire swap_start = swap_pending && !sweeping && !read_pending && !write_pending && !hold;
   wire clear_step = clearing && !hold;
   wire halve_step = halving && !hold;
   wire snapshot_issue = snapshot_request && !snapshot_in_flight && !sweeping && !hold;
@@ -163,10 +163,12 @@ module slc_quad_stack_distance (
       read_pending <= update_start;
       write_pending <= read_pending;
 
-      if (epoch_end && !sweeping && !swap_pending) begin
+      // An epoch end is held until the counters are free of a halving or the clearing; an end
+      // that arrives while another is held is merged with it.
+      if (swap_start) begin
+        swap_pending <= epoch_end;
+      end else if (epoch_end) begin
         swap_pending <= 1'b1;
-      end else if (swap_start) begin
-        swap_pending <= 1'b0;
       end
 
       if (swap_start) begin

@@ -72,18 +72,14 @@ module slc_quad_tap (
   always_ff @(posedge jtag_tck) begin
     if (!rst_n) begin
       state <= TEST_LOGIC_RESET;
-      instruction <= IDCODE;
       instruction_shift <= '0;
       data_shift <= '0;
-      start <= 1'b0;
     end else begin
       state <= state_next;
 
       case (state)
-        TEST_LOGIC_RESET: instruction <= IDCODE;
         CAPTURE_IR: instruction_shift <= 4'b0001;
         SHIFT_IR: instruction_shift <= {jtag_tdi, instruction_shift[3:1]};
-        UPDATE_IR: instruction <= instruction_shift;
         default: begin
         end
       endcase
@@ -102,6 +98,22 @@ module slc_quad_tap (
           default: data_shift[0] <= jtag_tdi;
         endcase
       end
+    end
+  end
+
+  // instruction and BIST start update on the falling edge in Test-Logic-Reset, Update-IR and
+  // Update-DR (IEEE 1149.1), so that they take effect with TCK stopped low in those states
+  always_ff @(negedge jtag_tck) begin
+    if (!rst_n) begin
+      instruction <= IDCODE;
+      start <= 1'b0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: instruction <= IDCODE;
+        UPDATE_IR: instruction <= instruction_shift;
+        default: begin
+        end
+      endcase
 
       if (state == UPDATE_DR && instruction == BIST_START && data_shift[0]) begin
         start <= !start;
