@@ -14,6 +14,11 @@ synth = "build/top/results/asap7/slc_quad/base/1_2_yosys.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
+# power from the virus traffic alone, between the figures that the run prints
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slc_quad.sdc", "constraints/slc_quad_func.sdc"]

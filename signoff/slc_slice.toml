@@ -9,6 +9,11 @@ synth = "build/slice/results/asap7/slice/base/1_2_yosys.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
+# power from the virus traffic alone, between the figures that the run prints
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slc_slice.sdc"]
