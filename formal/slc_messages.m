@@ -3,8 +3,16 @@ const
   CLASSES: 2;
   LINES: 3;
   ENTRIES: 2;
-  GENERATIONS: 2;
   MASK_VALUES: 4;
+
+  -- The reset generation counts core resets modulo GENERATIONS. The model
+  -- assumes that a READ stays out on the memory side for at most
+  -- GENERATIONS - 1 core resets (2^20 - 1 for the design's 20-bit count), and
+  -- takes no reset that would break this.
+  GENERATIONS: 2;
+
+  -- reads out, at most ENTRIES from each generation
+  SLOTS: ENTRIES * GENERATIONS;
 
 type
   way_t: 0 .. WAYS - 1;
@@ -13,6 +21,7 @@ type
   line_t: scalarset(LINES);
   entry_t: 0 .. ENTRIES - 1;
   generation_t: 0 .. GENERATIONS - 1;
+  slot_t: scalarset(SLOTS);
   count_t: 0 .. WAYS;
 
   mask_t: array [way_t] of boolean;
@@ -52,6 +61,7 @@ type
     entry: entry_t;
     generation: generation_t;
     fresh: boolean;
+    earlier: boolean;
   end;
 
   code_t: enum { READ_HIT, READ_MISS, WRITE_HIT, WRITE_AROUND, FILL,
@@ -75,6 +85,16 @@ type
     line: line_t;
   end;
 
+  -- a READ out on the memory side, with the core resets since it was sent
+  fill_t: record
+    valid: boolean;
+    entry: entry_t;
+    generation: generation_t;
+    line: line_t;
+    fresh: boolean;
+    resets: 0 .. GENERATIONS - 1;
+  end;
+
 var
   -- slice
   tags: array [way_t] of tag_t;
@@ -91,9 +111,9 @@ var
 
   -- memory side
   memory_fresh: array [line_t] of boolean;
-  fills: array [entry_t] of array [generation_t] of copy_t;
+  fills: array [slot_t] of fill_t;
 
-  reset_done: boolean;
+  resets_over: boolean;
 
 -- tree pseudo-LRU
 
@@ -305,6 +325,7 @@ var
   hit: choice_t;
   entry: entry_choice_t;
   victim: choice_t;
+  placed: boolean;
 begin
   retry_command(command);
   if retry_match(request.line) then
@@ -343,10 +364,19 @@ begin
   command.entry := entry.entry;
 
   -- the memory read is taken at once, because no write to the line can reach memory before it
-  assert !fills[entry.entry][generation].valid "second read in flight for one entry";
-  fills[entry.entry][generation].valid := true;
-  fills[entry.entry][generation].line := request.line;
-  fills[entry.entry][generation].fresh := memory_fresh[request.line];
+  placed := false;
+  for s: slot_t do
+    if !placed & !fills[s].valid then
+      placed := true;
+      fills[s].valid := true;
+      fills[s].entry := entry.entry;
+      fills[s].generation := generation;
+      fills[s].line := request.line;
+      fills[s].fresh := memory_fresh[request.line];
+      fills[s].resets := 0;
+    end;
+  end;
+  assert placed "more reads out than the memory side holds";
 end;
 
 procedure slice_write(request: request_t; var command: command_t);
@@ -428,6 +458,7 @@ begin
     cover "fill of an earlier generation for a waiting line" tracker[e].line = request.line;
     return;
   end;
+  assert !request.earlier "fill of a read sent before a reset matched after it";
 
   class := tracker[e].class;
   command.entry := e;
@@ -485,10 +516,10 @@ begin
     if writeback_data[e].valid & writeback_data[e].line = line then
       writeback_data[e].fresh := false;
     end;
-    for g: generation_t do
-      if fills[e][g].valid & fills[e][g].line = line then
-        fills[e][g].fresh := false;
-      end;
+  end;
+  for s: slot_t do
+    if fills[s].valid & fills[s].resets = 0 & fills[s].line = line then
+      fills[s].fresh := false;
     end;
   end;
 end;
@@ -498,6 +529,16 @@ begin
   copy.valid := false;
   undefine copy.line;
   undefine copy.fresh;
+end;
+
+procedure clear_fill(s: slot_t);
+begin
+  fills[s].valid := false;
+  undefine fills[s].entry;
+  undefine fills[s].generation;
+  undefine fills[s].line;
+  undefine fills[s].fresh;
+  undefine fills[s].resets;
 end;
 
 procedure read_out(w: way_t; e: entry_t);
@@ -627,33 +668,50 @@ begin
   -- dirty lines and unsent writebacks are lost, so memory holds the newest data
   for l: line_t do
     if !memory_fresh[l] then
-      assert !exists e: entry_t do exists g: generation_t do
-        fills[e][g].valid & fills[e][g].line = l end end
+      assert !exists s: slot_t do fills[s].valid & fills[s].resets = 0 & fills[s].line = l end
         "fill in flight for a line whose memory copy is old";
       memory_fresh[l] := true;
     end;
   end;
+
+  -- reads from before a reset may carry any data, since none may be matched
+  for s: slot_t do
+    if fills[s].valid then
+      fills[s].resets := fills[s].resets + 1;
+      undefine fills[s].fresh;
+    end;
+  end;
 end;
 
-startstate "reset"
+procedure register_reset();
 begin
   for c: class_t do
     for w: way_t do
       masks[c][w] := true;
     end;
   end;
+end;
+
+function memory_side_allows_reset(): boolean;
+begin
+  return forall s: slot_t do !fills[s].valid | fills[s].resets < GENERATIONS - 1 end;
+end;
+
+startstate "reset"
+begin
+  register_reset();
   generation := 0;
   for l: line_t do
     memory_fresh[l] := true;
   end;
-  for e: entry_t do
-    for g: generation_t do
-      clear_copy(fills[e][g]);
-    end;
+  for s: slot_t do
+    clear_fill(s);
   end;
   core_reset();
+
+  -- generations are only compared, so power-up at 0 stands for every value
   generation := 0;
-  reset_done := false;
+  resets_over := false;
 end;
 
 -- network stop
@@ -713,20 +771,26 @@ ruleset e: entry_t do
   end;
 end;
 
-ruleset e: entry_t; g: generation_t do
+ruleset s: slot_t do
   rule "memory returns fill"
-    fills[e][g].valid
+    fills[s].valid
   ==>
   var
     request: request_t;
   begin
     request.opcode := REQ_FILL;
-    request.line := fills[e][g].line;
+    request.line := fills[s].line;
     undefine request.class;
-    request.entry := e;
-    request.generation := g;
-    request.fresh := fills[e][g].fresh;
-    clear_copy(fills[e][g]);
+    request.entry := fills[s].entry;
+    request.generation := fills[s].generation;
+    request.earlier := fills[s].resets > 0;
+    if request.earlier then
+      undefine request.fresh;
+    else
+      request.fresh := fills[s].fresh;
+    end;
+    cover "fill of a read sent before a reset" request.earlier;
+    clear_fill(s);
     issue(request);
   end;
 end;
@@ -748,14 +812,35 @@ ruleset c: class_t; value: 0 .. MASK_VALUES - 1 do
   end;
 end;
 
--- Only one reset is allowed. Every state before it recurs after it, where
--- the liveness check cannot use a reset to empty the tracker.
+-- Resets stop at a chosen point, so that the liveness check cannot use a
+-- reset to empty the tracker.
 rule "core reset"
-  !reset_done
+  !resets_over & memory_side_allows_reset()
 ==>
 begin
   core_reset();
-  reset_done := true;
+end;
+
+rule "register reset"
+  true
+==>
+begin
+  register_reset();
+end;
+
+rule "core and register reset together"
+  !resets_over & memory_side_allows_reset()
+==>
+begin
+  core_reset();
+  register_reset();
+end;
+
+rule "resets over"
+  !resets_over
+==>
+begin
+  resets_over := true;
 end;
 
 -- properties
@@ -823,4 +908,4 @@ invariant "writeback data exactly while holding a writeback"
   end;
 
 liveness "tracker drains"
-  reset_done & forall e: entry_t do tracker[e].state = FREE end;
+  resets_over & forall e: entry_t do tracker[e].state = FREE end;

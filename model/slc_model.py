@@ -7,6 +7,7 @@ SHADOW_DEPTH = 16
 TRACKER_ENTRIES = 8
 COUNTER_MAX = (1 << 32) - 1
 SMALL_COUNTER_MAX = 0xFFFF
+GENERATIONS = 1 << 20
 
 # request opcodes
 READ = 0
@@ -94,7 +95,7 @@ split_memory = split_request
 
 
 def memory_id(entry, slice_number, quad, generation):
-    return entry | (slice_number << 5) | (quad << 7) | (generation << 12)
+    return entry | (slice_number << 5) | (quad << 7) | ((generation % GENERATIONS) << 12)
 
 
 def command_payload(code, set_index=0, way=0, entry=0, evict=0, sequence=0):
@@ -176,11 +177,11 @@ class TrackerEntry:
 
 
 class Slice:
-    def __init__(self, slice_number, quad_id, tracker_entries=TRACKER_ENTRIES):
+    def __init__(self, slice_number, quad_id, tracker_entries=TRACKER_ENTRIES, generation=0):
         self.slice_number = slice_number
         self.quad_id = quad_id
         self.tracker_entries = tracker_entries
-        self.generation = 0
+        self.generation = generation % GENERATIONS
         self.masks = [0xFFFF] * CLASSES
         self.error_count = 0
         self.stale_count = 0
@@ -196,11 +197,15 @@ class Slice:
         self.sequence = 0
         self.events = []
 
+    # the generation advances when the core reset asserts, and no reset clears it
     def core_reset(self):
         self.clear()
         self.error_count = 0
         self.stale_count = 0
-        self.generation = (self.generation + 1) % 16
+        self.generation = (self.generation + 1) % GENERATIONS
+
+    def register_reset(self):
+        self.masks = [0xFFFF] * CLASSES
 
     def set_mask(self, class_id, ways):
         self.masks[class_id] = ways & 0xFFFF
@@ -375,7 +380,7 @@ class Slice:
 
     def fill(self, line, ident, queued):
         index = ident & 0x1F
-        generation = (ident >> 12) & 0xF
+        generation = (ident >> 12) % GENERATIONS
         entry = self.tracker[index] if index < self.tracker_entries else None
         if (entry is None or entry.state != WAITING or entry.line != line
                 or generation != self.generation):

@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_root=$root
 out=$root/build/reset_xcheck
 reset_ns=300
+generation=5a3c7
 netlists=()
 
 while [ $# -gt 0 ]; do
@@ -13,7 +14,8 @@ while [ $# -gt 0 ]; do
     --netlist) netlists+=("$(realpath "$2")"); shift 2 ;;
     --out) out=$2; shift 2 ;;
     --reset-ns) reset_ns=$2; shift 2 ;;
-    *) echo "usage: $0 [--rtl-root DIR] [--netlist FILE]... [--out DIR] [--reset-ns N]" >&2; exit 2 ;;
+    --generation) generation=$2; shift 2 ;;
+    *) echo "usage: $0 [--rtl-root DIR] [--netlist FILE]... [--out DIR] [--reset-ns N] [--generation HEX]" >&2; exit 2 ;;
   esac
 done
 
@@ -28,8 +30,10 @@ command -v vvp > /dev/null || fail "vvp not found"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 [ -f "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" ] || fail "no ASAP7 cell models in $cells"
 
+[[ $generation =~ ^[0-9a-fA-F]{1,5}$ ]] || fail "--generation takes up to 5 hex digits"
+
 mkdir -p "$out"
-rm -f "$out"/*.log "$out"/xcheck.vvp "$out"/files.txt
+rm -f "$out"/*.log "$out"/xcheck.vvp "$out"/files.txt "$out"/power_up.vh
 
 # a netlist replaces the RTL modules that it defines
 declare -A replaced=()
@@ -75,8 +79,59 @@ fi
 files+=("$root/tb/reset_xcheck_tb.sv")
 printf '%s\n' "${files[@]}" > "$out/files.txt"
 
+# The reset generation has no reset, so the testbench gives it a power-up value: the RTL
+# register itself, or in a netlist the D pins of the flops that synthesis names after it.
+quad_netlist=
+for netlist in "${netlists[@]}"; do
+  if grep -q '^[[:space:]]*module[[:space:]]\+slc_quad\b' "$netlist"; then
+    quad_netlist=$netlist
+  fi
+done
+python3 - "$generation" "$quad_netlist" > "$out/power_up.vh" << 'EOF' || fail "no power-up value written"
+import re
+import sys
+
+value = int(sys.argv[1], 16)
+netlist = sys.argv[2]
+
+if not netlist:
+    targets = [("dut.generation", f"20'h{value:05x}")]
+else:
+    flops = {}
+    module = None
+    for line in open(netlist):
+        header = re.match(r"\s*module\s+([^\s(]+)", line)
+        if header:
+            module = header.group(1)
+            continue
+        cell = re.match(r"\s*(\S+)\s+(\\generation\[(\d+)\]\S*)\s", line)
+        if module == "slc_quad" and cell and re.search(r"DFF|SDF", cell.group(1)):
+            flops.setdefault(int(cell.group(3)), []).append(cell.group(2))
+    if sorted(flops) != list(range(20)) or any(len(names) != 1 for names in flops.values()):
+        found = " ".join(name for names in flops.values() for name in names) or "none"
+        sys.exit(f"{netlist}: slc_quad needs one flop for each bit of generation[19:0],"
+                 f" found {found}")
+    targets = [(f"dut.{flops[bit][0]} .D", f"1'b{value >> bit & 1}") for bit in range(20)]
+
+print(f"localparam [19:0] POWER_UP_GENERATION = 20'h{value:05x};")
+print("task power_up_hold;")
+print("  begin")
+for target, bits in targets:
+    shown = target.replace("\\", "\\\\")
+    print(f"    force {target} = {bits};")
+    print(f'    $display("NOTE %0.3f ns: power-up value {bits} forced on {shown}", $realtime);')
+print("  end")
+print("endtask")
+print("task power_up_release;")
+print("  begin")
+for target, bits in targets:
+    print(f"    release {target};")
+print("  end")
+print("endtask")
+EOF
+
 # compile
-iverilog -g2012 -s reset_xcheck_tb -o "$out/xcheck.vvp" "${files[@]}" > "$out/compile.log" 2>&1
+iverilog -g2012 -s reset_xcheck_tb -I "$out" -o "$out/xcheck.vvp" "${files[@]}" > "$out/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -f "$out/xcheck.vvp" ]; then
   grep -v "sorry: constant selects\|sorry: ifnone" "$out/compile.log" | tail -20 >&2

@@ -9,7 +9,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import gen_cases  # noqa: E402
 from slc_model import (  # noqa: E402
-    CLEAN, DIRTY, ERROR, FILL, FILL_BYPASS, FILL_WAY, FREE, INVAL, INVAL_HIT, INVAL_MISS,
+    CLEAN, DIRTY, ERROR, FILL, FILL_BYPASS, FILL_WAY, FREE, GENERATIONS, INVAL, INVAL_HIT,
+    INVAL_MISS,
     MEMORY_READ, MEMORY_WRITEBACK, READ, READ_HIT, READ_MISS, RETRY, STALE, WAITING, WRITE,
     WRITE_AROUND, WRITE_HIT, WRITEBACK, ByteCounter, Line, Slice, StackDistanceCounters,
     TokenBucket, command_payload, line_address, memory_id, memory_payload, partial_tag,
@@ -444,6 +445,74 @@ def test_fill_after_core_reset_is_stale():
     assert split_command(command)["code"] == STALE
     result, _ = fill(model, 0x33, 12, 0)
     assert result["code"] == FILL_WAY
+
+
+def test_no_reset_clears_the_generation():
+    model = Slice(0, 0, generation=0x5A3C7)
+    model.register_reset()
+    assert model.generation == 0x5A3C7
+    model.core_reset()
+    assert model.generation == 0x5A3C8
+
+    # both resets together
+    model.core_reset()
+    model.register_reset()
+    assert model.generation == 0x5A3C9
+
+
+def test_fill_of_read_before_both_resets_is_stale():
+    model = Slice(2, 7)
+    result, memory = send(model, READ, 0x33, 12, class_id=3)
+    assert same(result, fields(READ_MISS, 12, 0, 0))
+    old_ident = memory[0] & 0xFFFF_FFFF
+    assert old_ident >> 12 == 0
+
+    model.core_reset()
+    model.register_reset()
+    assert send(model, WRITE, 0x33, 12, class_id=3)[0]["code"] == WRITE_AROUND
+    model.accept_memory(0)
+    result, memory = send(model, READ, 0x33, 12, class_id=3)
+    assert same(result, fields(READ_MISS, 12, 0, 0))
+    assert memory[0] & 0xFFFF_FFFF == old_ident | (1 << 12)
+
+    line = line_address(0x33, 12, 7, 2)
+    command, _ = model.request(request_payload(FILL, 0, line, old_ident))
+    assert split_command(command)["code"] == STALE
+    result, _ = fill(model, 0x33, 12, 0)
+    assert same(result, fields(FILL_WAY, 12, 0, 0))
+
+
+def test_fill_of_read_sixteen_core_resets_back_is_stale():
+    model = Slice(0, 0)
+    _, memory = send(model, READ, 0x33, 12)
+    old_ident = memory[0] & 0xFFFF_FFFF
+    for _ in range(16):
+        model.core_reset()
+    _, memory = send(model, READ, 0x33, 12)
+    assert memory[0] & 0xFFFF_FFFF == old_ident | (16 << 12)
+    command, _ = model.request(request_payload(FILL, 0, line_address(0x33, 12, 0, 0), old_ident))
+    assert split_command(command)["code"] == STALE
+
+
+def test_generation_fills_id_bits_31_to_12_and_wraps():
+    model = Slice(3, 31, generation=GENERATIONS - 1)
+    _, memory = send(model, READ, 0x33, 12)
+    old_ident = memory[0] & 0xFFFF_FFFF
+    assert old_ident == 0xFFFF_FFE0
+
+    model.core_reset()
+    assert model.generation == 0
+    _, memory = send(model, READ, 0x33, 12)
+    assert memory[0] & 0xFFFF_FFFF == 0xFE0
+    line = line_address(0x33, 12, 31, 3)
+    command, _ = model.request(request_payload(FILL, 0, line, old_ident))
+    assert split_command(command)["code"] == STALE
+
+    # a generation that differs in bit 31 of the ID only
+    command, _ = model.request(request_payload(FILL, 0, line, 0x8000_0FE0))
+    assert split_command(command)["code"] == STALE
+    command, _ = model.request(request_payload(FILL, 0, line, 0xFE0))
+    assert split_command(command)["code"] == FILL_WAY
 
 
 def test_fill_for_free_entry_other_line_or_writeback_is_stale():
