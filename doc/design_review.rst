@@ -102,7 +102,7 @@ measured the fix when it was made.
    * - 16
      - A FILL delayed across a core reset could match a new miss that reused the same entry for the same line, install the old data and make the correct FILL look stale.
      - high
-     - Memory IDs carry a 4-bit reset generation, which only a reset of both domains clears, and a FILL must match it.
+     - Memory IDs carry a 20-bit reset generation, which advances with every core reset and which no reset clears, and a FILL must match it.
      - reference model test; bench run ``resets``
    * - 17
      - Pipeline model: a cycle-4 PLRU write reached only cycle 3. Two misses, their FILLs and a third miss of the same class one slot behind the second FILL chose the way that the second FILL had just touched.

@@ -108,7 +108,8 @@ Resets
 ------
 
 ``rst_n``, ``reg_rst_n`` and ``jtag_trst_n`` are active low. Each may be
-asserted and released at any time. Both edges pass through a two-flop
+asserted and released at any time, for at least the width that the interface
+specification gives under Resets. Both edges pass through a two-flop
 synchronizer on the domain's clock, which must therefore run while the reset is
 asserted. In test mode (``test_mode`` high) the synchronizers are bypassed and
 the internal resets follow the pins.
@@ -120,10 +121,10 @@ Reset alone      Effect
                  and the top's core logic are in reset. ``reqN_ready``,
                  ``cmdN_valid`` and ``mem_valid`` are low, and requests
                  accepted before that edge get no command. The reset
-                 generation counts up. After release the slices clear their
-                 SRAMs in 256 cycles and the way masks are sent again, and
-                 only then does ``reqN_ready`` rise. AXI accesses to core
-                 registers get SLVERR meanwhile.
+                 generation advances by one. After release the slices
+                 clear their SRAMs in 256 cycles and the way masks are
+                 sent again, and only then does ``reqN_ready`` rise. AXI
+                 accesses to core registers get SLVERR meanwhile.
 ``reg_rst_n``    The AXI4-Lite slave and the registers return to their
                  defaults and the default masks are sent to the slices.
                  Traffic goes on. No AXI handshake completes during the
@@ -135,9 +136,9 @@ Reset alone      Effect
 The network stop and the data arrays must take the same core reset and clear
 their queues. The memory side may still return FILLs for READs sent before the
 reset. The quad answers them with STALE, and the data array drops their data.
-At power-up, ``rst_n`` and ``reg_rst_n`` must be asserted together for at least
-four ``clk`` cycles, because only a reset of both domains at once clears the
-reset generation.
+At power-up each reset must be asserted for at least that width, with its
+clock running. The resets need not overlap, because no reset clears the reset
+generation.
 
 Port budgets
 ------------

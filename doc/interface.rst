@@ -191,7 +191,8 @@ Request payload
      - answered with ERROR
 
 The class of a FILL is ignored. The ID of other requests is not used by the
-quad, because the data array pairs commands with requests in order.
+quad, because the data array pairs commands with requests in order. Before the
+transfer, ``reqN_valid`` may fall and the payload may change.
 
 Command payload
 ---------------
@@ -309,10 +310,8 @@ high. Only a core reset withdraws it.
      - slice number
    * - 11:7
      - quad number
-   * - 15:12
+   * - 31:12
      - reset generation
-   * - 31:16
-     - zero
 
 The memory side returns the data of a READ as a FILL request to the slice that
 owns the line, with the READ's ID. It takes the data of a WRITEBACK from the
@@ -321,9 +320,11 @@ one line. The quad never sends a READ of a line while a WRITEBACK of that line
 is waiting in the same slice, so this order is enough to return the newest
 data.
 
-The reset generation counts core resets modulo 16. Only a reset of both the core
-and the register domain clears it, so a FILL for a READ sent before a core reset
-carries another generation than any READ sent after it.
+The reset generation advances by one, modulo 2^20, each time the core reset
+asserts, and no reset clears it. Its value after power-up is arbitrary. A FILL
+for a READ sent before a core reset therefore carries another generation than
+any READ sent after it, provided that it returns within 2^20 - 1 further core
+resets. The memory side must return every FILL within that bound.
 
 Request outcome
 ---------------
@@ -388,7 +389,7 @@ FILL
 
 A FILL names its entry by ID bits 4:0. It is stale, gets STALE, changes no
 state and is counted, unless the entry exists, is waiting for a FILL, holds the
-FILL's line address, and ID bits 15:12 equal the current reset generation.
+FILL's line address, and ID bits 31:12 equal the current reset generation.
 
 Otherwise the entry's way is used when it still has one that is inside the
 current mask of the entry's class. If the entry reserved no way, or its way has
@@ -408,9 +409,15 @@ Writebacks
 An entry that holds a writeback sends it once on the memory port and is freed
 when the memory port accepts it, so the entry that a later request gets, and
 whether it gets RETRY, depend on when the memory port accepted earlier
-requests as well as on the order of requests. An entry's READ is sent before anything else
-of that entry. Between entries the order of memory requests is free. No request
-or FILL ever waits for ``mem_ready``.
+requests as well as on the order of requests. The entry is free to a request
+accepted one cycle before the handshake on ``mem_*`` or later, and a READ,
+WRITE or INVAL of its line gets RETRY if accepted before the handshake. An
+entry's READ is sent before anything else of that entry. Between entries the
+order of memory requests is free. No request or FILL ever waits for
+``mem_ready``. While ``mem_ready`` stays high, a memory request reaches
+``mem_valid`` at most 9 cycles after the command that queued it, or at most 8
+cycles after the previous memory request of its slice reached ``mem_valid``,
+if that is later.
 
 Replacement
 ~~~~~~~~~~~
@@ -460,7 +467,12 @@ Stack-distance counters
 
 The top counts the events in 256 live counters, one per class and position.
 At each epoch end the live counters become the snapshot that software reads,
-and new live counters start from half of the snapshot, rounded down. An event
+and new live counters start from half of the snapshot, rounded down. An epoch
+end, from the timer or from ``CONTROL``, that arrives while the counters are
+being halved, or cleared after a core reset, is held, and the swap starts when
+they are free. An end that arrives while another is held is merged with it.
+The swap and halving keep the counters busy for 258 core cycles after an end,
+so the timer loses no end with an ``EPOCH_CYCLES`` of 258 or more. An event
 that arrives while the counters are being halved, or while the event queue is
 full, is dropped and counted for its slice. Counters saturate at 2^32 - 1. The queue
 holds four events and is served at one event every two core cycles, and events
@@ -496,7 +508,10 @@ outcome is the sequential one above. Between slices nothing is shared but the
 memory port, whose order between slices is free. A way-mask write applies to
 every request that a slice accepts 16 or more core cycles after the write
 response, and to none accepted before the write address handshake; between
-those the order is free.
+those the order is free. A ``THROTTLE_RATE`` or ``THROTTLE_BURST`` write
+applies to every refill from its write response on, and a RATE of 0 has set
+the bucket to BURST by then. Neither applies before the write address
+handshake.
 
 Timing
 ------
@@ -506,8 +521,10 @@ Timing
 
    * - Case
      - Command valid in cycle
-   * - any request, no collision
+   * - any request but a FILL that waits
      - 5
+   * - FILL that waits behind an older request to its set or entry (slot table below)
+     - 5 plus the cycles it waits, 9 at most
    * - READ hit on the sustained read workload
      - 6 at most
 
@@ -545,7 +562,10 @@ Resets
 
 Each clock domain has its own reset. Assertion and release are both
 synchronized to the domain's clock, so the logic of a domain enters and leaves
-reset on a clock edge.
+reset on a clock edge. Each reset must stay asserted for at least two periods
+of its own clock, with that clock running. A shorter pulse can fall between two
+edges and go unseen. Its domain is then not reset, and for ``rst_n`` the reset
+generation does not advance.
 
 .. list-table::
    :header-rows: 1
@@ -553,11 +573,15 @@ reset on a clock edge.
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - From the second ``clk`` edge after ``rst_n`` falls, every slice and the top's core logic are in reset: ``reqN_ready``, ``cmdN_valid`` and ``mem_valid`` are low, trackers, occupancy, shadow tags, counters and buckets are cleared, and requests accepted before that edge get no command. The reset generation counts up. After release the slices clear their SRAMs in 256 cycles, the way masks are sent to them again, and only then does ``reqN_ready`` rise. AXI accesses to core registers get SLVERR while the core is in reset. The data arrays and network stop take the same reset and clear their queues.
+     - From the second ``clk`` edge after ``rst_n`` falls, every slice and the top's core logic are in reset: ``reqN_ready``, ``cmdN_valid`` and ``mem_valid`` are low, trackers, occupancy, shadow tags, counters and buckets are cleared, and requests accepted before that edge get no command. The reset generation advances by one. After release the slices clear their SRAMs in 256 cycles, the way masks are sent to them again, and only then does ``reqN_ready`` rise, so that a request is first accepted at the 257th ``clk`` edge after the end of the core reset. AXI accesses to core registers get SLVERR while the core is in reset. The data arrays and network stop take the same reset and clear their queues.
    * - ``reg_rst_n`` alone
-     - The AXI4-Lite slave and the registers return to their defaults (every way allowed, throttling off, epochs off), and the default masks are sent to the slices. Traffic goes on. No AXI handshake completes while the register domain is in reset.
+     - The AXI4-Lite slave and the registers return to their defaults (every way allowed, throttling off, epochs off), and the default masks are sent to the slices. They apply to every request accepted from the 22nd ``clk`` edge after ``reg_rst_n`` rises (one edge later if the rise meets a ``reg_clk`` edge), and to none accepted before it rises. Traffic goes on. No AXI handshake completes while the register domain is in reset.
    * - ``jtag_trst_n`` alone
-     - The TAP returns to Test-Logic-Reset. A running BIST finishes and keeps its result.
+     - The TAP returns to Test-Logic-Reset. A running BIST finishes and keeps its result. After ``jtag_trst_n`` rises, the TAP stays in Test-Logic-Reset for two rising edges of ``jtag_tck`` (its reset synchronizer) and follows TMS from the third. A host that begins a scan on the first edge after the release loses it.
+
+A core reset advances the reset generation whether ``reg_rst_n`` is asserted
+with it, overlaps it or lies inside it, and ``reg_rst_n`` alone leaves the
+generation unchanged.
 
 In test mode (``test_mode`` = 1) the internal resets follow the reset pins
 directly, without the synchronizers.
@@ -566,9 +590,10 @@ Registers
 ---------
 
 Registers are 32 bits wide and word aligned. An access to an address not listed
-gets DECERR. Writes to read-only registers are ignored and answered OKAY.
-Core registers are held by ``clk`` logic and answer SLVERR, with read data 0,
-while the core domain is in reset.
+gets DECERR. Writes to read-only registers are ignored and answered OKAY. Bits
+outside a field read 0 and ignore writes. Core registers are held by ``clk``
+logic and answer every access, writes to read-only ones included, with SLVERR
+and read data 0 while the core domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +621,7 @@ while the core domain is in reset.
      - register
      - RO
      -
-     - bit 0 core in reset, bit 1 slices initializing, bits 7:4 slices in BIST, bits 11:8 generation
+     - bit 0 core in reset, bit 1 slices initializing, bits 7:4 slices in BIST (bit 4 + N while the engines of slice N run), bits 27:8 reset generation
    * - 0x00C
      - ``EPOCH_CYCLES``
      - register
@@ -676,7 +701,7 @@ while the core domain is in reset.
      - 0
      - hits of class c at shadow position p in the last closed epoch
 
-A read of ``SD_SNAPSHOT`` waits while the counters are being halved, 256 core
+A read of ``SD_SNAPSHOT`` waits while the counters are being halved, 257 core
 cycles at most. AXI4-Lite handles one read and one write at a time. Writes take
 effect in the order of their responses.
 
@@ -684,7 +709,10 @@ Memory BIST and test access
 ---------------------------
 
 The TAP has a 4-bit instruction register that captures ``0001``. After
-Test-Logic-Reset it holds IDCODE.
+Test-Logic-Reset it holds IDCODE. As IEEE 1149.1 requires, the instruction
+register and the BIST start are updated on the falling edge of ``jtag_tck`` in
+Update-IR and Update-DR (IDCODE in Test-Logic-Reset), so a start takes effect
+with ``jtag_tck`` stopped low in Update-DR.
 
 .. list-table::
    :header-rows: 1
@@ -697,7 +725,7 @@ Test-Logic-Reset it holds IDCODE.
      - 32 bits, 0x151C0001
    * - BIST_START
      - 1000
-     - 1 bit; Update-DR with 1 starts every BIST engine
+     - 1 bit, captures 0; Update-DR with 1 starts every BIST engine
    * - BIST_STATUS
      - 1001
      - 10 bits, captured: bits 4:0 done, bits 9:5 fail, for slices 0 to 3 and the top
@@ -711,3 +739,14 @@ each slice for its six SRAMs and one in the top for its two. A start while the
 core is in reset is ignored. While BIST runs, and after it until the next core
 reset, the request ports are not ready. A run takes about 2,600 core cycles.
 Done and fail stay until the next start or core reset.
+
+The engines start, and the request ports close, on the fourth ``clk`` edge
+after the falling edge of ``jtag_tck`` in Update-DR (the fifth if the two
+edges meet). A start during the sweep after a core reset waits for its end.
+The ports then accept requests at the 257th and 258th ``clk`` edges after the
+end of the core reset, and the engines start on the 258th. Each request
+accepted before the ports close gets one command, and the outcome is free for
+those still in the pipeline when the engines start. A start during a run
+restarts the engines that have already finished and clears their done and
+fail. The shadow-tag engine of a slice finishes 625 core cycles into a run and
+its PLRU engine 1,265 cycles in, and the other engines ignore the start.

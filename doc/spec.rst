@@ -207,6 +207,96 @@ through 16:1 multiplexers.
 Slice
 -----
 
+Ports
+~~~~~
+
+Every port of the slice is synchronous to ``clk`` except the scan chains. No
+port width depends on ``TRACKER_ENTRIES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset from the quad's synchronizer, active low, taken by every flop on a ``clk`` edge
+   * - ``slice_id``
+     - in
+     - 7
+     - {quad, slice}, tied at the top, sent as memory ID bits 11:5 and compared with the quad and slice select bits of each request
+   * - ``cfg_generation``
+     - in
+     - 20
+     - reset generation, sent as memory ID bits 31:12 and compared with ID bits 31:12 of a FILL when the FILL is accepted
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - request handshake, ``req_ready`` registered
+   * - ``req_payload``
+     - in
+     - 80
+     - request
+   * - ``cmd_valid``, ``cmd_payload``
+     - out
+     - 1, 24
+     - one command per accepted request, in request order
+   * - ``miss_valid``, ``miss_ready``
+     - out, in
+     - 1, 1
+     - memory request handshake. ``miss_valid`` and ``miss_payload`` hold until ``miss_ready``, a one-cycle pulse that the quad raises only after the memory port has accepted the request. At that edge the READ of the entry counts as sent, or its writeback's entry is freed.
+   * - ``miss_payload``
+     - out
+     - 80
+     - memory request
+   * - ``sd_valid``, ``sd_class``, ``sd_position``
+     - out
+     - 1, 4, 4
+     - stack-distance event, one pulse per event, in request order
+   * - ``cfg_mask_valid``, ``cfg_mask_class``, ``cfg_mask_ways``
+     - in
+     - 1, 4, 16
+     - one-cycle write of the way mask of one class, applied to every request accepted from the second ``clk`` edge after the edge that raises ``cfg_mask_valid``. After its reset the slice allows every way to every class until it has the 16 masks again, which the quad sends within the sweep after every core reset.
+   * - ``cfg_occupancy_read``, ``cfg_occupancy_class``
+     - in
+     - 1, 4
+     - one-cycle read of the occupancy count of one class
+   * - ``cfg_occupancy_valid``, ``cfg_occupancy_count``
+     - out
+     - 1, 13
+     - the count, valid for one cycle two cycles after the read
+   * - ``cfg_error``, ``cfg_stale``, ``cfg_parity``
+     - out
+     - 1 each
+     - one pulse per ERROR command, per STALE command and per lookup that finds a tag entry with bad parity
+   * - ``cfg_initializing``
+     - out
+     - 1
+     - high during the reset and the 256-cycle clearing sweep after it
+   * - ``bist_start``
+     - in
+     - 1
+     - one-cycle pulse that starts the six BIST engines and closes the request port until the next reset
+   * - ``bist_busy``, ``bist_done``, ``bist_fail``
+     - out
+     - 1 each
+     - high while any engine runs, every engine done, any engine failed, with done and fail held until the next start or reset
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains
+
 Pipeline
 ~~~~~~~~
 
@@ -580,6 +670,18 @@ the 6-cycle bound. On the sustained workload the only stall a READ hit can meet
 is the empty slot after a sampled-set lookup, so its command is valid in cycle
 6 at the latest.
 
+Requirement 1 is missed for requests that change no tag state but take a
+second slot. Every WRITE and INVAL gives up the slot behind it in cycle 1,
+before its lookup has decided whether it writes the tag word, so a WRITE or
+INVAL miss, a WRITE hit to a dirty line and a WRITE or INVAL answered RETRY or
+ERROR take two slots where the requirement allows one. A FILL that chooses its
+way again also takes two, where the requirement allows one cycle per fill.
+Streams of 400 requests on one slice took 2.00 cycles per request for WRITE
+misses (WRITE_AROUND, and RETRY once the tracker was full), INVAL misses and
+WRITE hits to dirty lines, against 1.00 for READ hits. The read workload above
+has no such requests, so its 3.58 lookups per cycle per quad still meet the
+3.4 required.
+
 Floorplan
 ---------
 
@@ -654,15 +756,17 @@ The specification, the reference model (``model/slc_model.py``) and the two
 protocol models (``formal/``) come before the RTL.
 
 ``make model`` runs the two Murphi models with rumur, outside CI. The message
-model (one set of two ways, two classes, three lines, two tracker entries, one
-core reset and two reset generations) checks the mask invariant, exact
-occupancy, single copies, no lost dirty data, no stale read, the data array's
-view of every command, and that the tracker drains. The pipeline model (one tag
+model (one set of two ways, two classes, three lines, two tracker entries, and
+any number of core and register resets with two reset generations, so that a
+READ stays out over one core reset at most) checks the mask invariant, exact
+occupancy, single copies, no lost dirty data, no stale read, that no FILL of a
+READ sent before a reset is matched after it, the data array's view of every
+command, and that the tracker drains. The pipeline model (one tag
 word of two ways, two classes, three lines, two entries, cycles 1 to 4 with
 their stalls and bypasses) checks every command and, whenever the pipeline is
 empty, the tag word, PLRU, occupancy and tracker against the sequential rules
 run on the same requests. Neither models misrouted requests, parity, shadow
-tags, throttles, the register reset or BIST. The pipeline model applies
+tags, throttles or BIST. The pipeline model applies
 cycle-4 updates as the request leaves cycle 3 so that it finishes in five
 minutes; a run with cycle 4 as its own stage (38 million states, 24 minutes)
 was made once and is not part of ``make model``. Its liveness is replaced by a
