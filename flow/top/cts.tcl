@@ -116,6 +116,44 @@ proc split_arms {port} {
       [llength $registers] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 }
+# Clock gates far from their registers. In run top-24 the placer left the epoch timer's gate
+# 160 um south of its 32 registers: its gated net averaged 168 um a sink, the tree builder balanced
+# every arm against that subtree with 125 delay buffers, and the core clock's arms reached 900 ps
+# at global route (about 660 ps in top-23). A gate more than 20 um from the centre of its registers
+# is moved to that centre before the arms are formed, and the legalization below places it.
+set gate_limit [ord::microns_to_dbu 20.0]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+    continue
+  }
+  set registers [registers_behind $gclk]
+  if {![llength $registers]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach register $registers {
+    set box [$register getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [expr {int($sum_x / [llength $registers])}]
+  set y [expr {int($sum_y / [llength $registers])}]
+  set box [$inst getBBox]
+  set distance [expr {abs(($x - ([$box xMin] + [$box xMax]) / 2) + 0.0) + abs(($y - ([$box yMin] + [$box yMax]) / 2) + 0.0)}]
+  if {$distance > $gate_limit} {
+    puts [format "clock gate %s: %.1f um from the centre of its %d registers, moved to %.1f %.1f um" \
+      [$inst getName] [ord::dbu_to_microns [expr {int($distance)}]] [llength $registers] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved_gates
+  }
+}
+puts "clock gates moved: $moved_gates"
+
 split_arms clk
 split_arms reg_clk
 # The TAP's registers stand in the west block and, beside the BIST, in the south strip under
