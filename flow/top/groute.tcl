@@ -78,11 +78,13 @@ balance_arms
 buffers_ahead [$block findInst slice_clock_trunk] slice_clock_routed_delay $count
 buffers_ahead $register_root reg_clk_routed_delay $register_count
 
-# The core reset gates the four reqN_ready outputs at the north edge, 210 um from its synchronizer
-# in the south fence. In run top-25 it reached them through the reset's own buffer tree, 567 ps
-# from the synchronizer's clock pin to req0_ready at global route, and setup repair left -116 ps
-# against the 450 ps output budget. The four gates get a branch of their own from the
-# synchronizer's output, which the electrical repair below buffers along its length.
+# The core reset gates the reqN_ready outputs and the slices' req_valid inputs at the north edge,
+# 210 um from its synchronizer in the south fence. In run top-25 it reached them through the
+# reset's own buffer tree, 567 ps from the synchronizer's clock pin to req0_ready at global route,
+# and setup repair left -116 ps against the 450 ps output budget; in run top-26, with a branch to
+# the ready gates alone, it left -76 ps into u_slice2/req_valid. The eight gates get a branch of
+# their own from the synchronizer's output, which the electrical repair below buffers along its
+# length.
 proc driver_through_buffers {net} {
   while {1} {
     set driver NULL
@@ -97,24 +99,29 @@ proc driver_through_buffers {net} {
 }
 set reset_driver [$block findInst u_core_reset/_4_]
 set reset_net [[$reset_driver findITerm Y] getNet]
-set ready_gates {}
-foreach port {req0_ready req1_ready req2_ready req3_ready} {
-  set gate [driver_through_buffers [[$block findBTerm $port] getNet]]
+set reset_gates {}
+set gated_nets {}
+foreach slice {0 1 2 3} {
+  lappend gated_nets [[$block findBTerm req${slice}_ready] getNet]
+  lappend gated_nets [[[$block findInst u_slice$slice] findITerm req_valid] getNet]
+}
+foreach net $gated_nets {
+  set gate [driver_through_buffers $net]
   foreach iterm [$gate getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [driver_through_buffers [$iterm getNet]] eq $reset_driver} {
-      lappend ready_gates $iterm
+      lappend reset_gates $iterm
     }
   }
 }
-if {[llength $ready_gates] != 4} {
-  utl::error FLW 912 "found [llength $ready_gates] ready gates on the core reset, 4 expected"
+if {[llength $reset_gates] != 8} {
+  utl::error FLW 912 "found [llength $reset_gates] gates on the core reset, 8 expected"
 }
 set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] ready_reset_branch]
 set branch_net [odb::dbNet_create $block ready_reset_branch_net]
 [$branch findITerm A] connect $reset_net
 [$branch findITerm Y] connect $branch_net
-foreach iterm $ready_gates {
-  puts "ready gate [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [[$iterm getNet] getName]"
+foreach iterm $reset_gates {
+  puts "reset gate [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [[$iterm getNet] getName]"
   $iterm disconnect
   $iterm connect $branch_net
 }
