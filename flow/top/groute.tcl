@@ -120,11 +120,42 @@ set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75
 set branch_net [odb::dbNet_create $block ready_reset_branch_net]
 [$branch findITerm A] connect $reset_net
 [$branch findITerm Y] connect $branch_net
+set left_nets {}
 foreach iterm $reset_gates {
   puts "reset gate [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [[$iterm getNet] getName]"
+  lappend left_nets [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect $branch_net
 }
+
+# Buffers of the old tree that drove only those gates now drive nothing, and the router stops on
+# an output pin that no guide visits (DRT-0222 in run top-27), so they go, back to the tree.
+set removed 0
+while {[llength $left_nets]} {
+  set net [$block findNet [lindex $left_nets 0]]
+  set left_nets [lrange $left_nets 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]] || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input_net [[[$driver findITerm A] getNet] getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  lappend left_nets $input_net
+  incr removed
+}
+puts "buffers left without loads and removed: $removed"
 lassign [$reset_driver getLocation] x y
 $branch setLocation $x $y
 $branch setPlacementStatus PLACED
