@@ -7,12 +7,13 @@ gives the failing case, its severity, the fix now in the specification (or the
 reason for none) and the test or run that covers it. Rows from the protocol
 models follow the review rows.
 
-Results in the design of runs slice-16 and top-23: every bench run and case
-named below passes in sign-off's ``bench`` check on the RTL and in its
-``gatesim`` check on the synthesized and final netlists, from four seeds,
-at both levels; the reference model tests pass in ``make ci``; both protocol
-models (``make model``) end with no error found (message model 349,784
-states, pipeline model 4,525,434 states). Runs named in a row are those that
+Results in the design of run slice-17 (the top of the repaired RTL has no
+sign-off yet): every bench run and case named below passes in sign-off's
+``bench`` check on the RTL and in its ``gatesim`` check on the slice's
+synthesized and final netlists, from four seeds; the reference model tests pass in ``make ci``; the message
+model ends with no error found (611,920 states), and the pipeline model, which
+the repairs do not touch, ended so in release 1.0 (4,525,434 states) and was
+not run again. Runs named in a row are those that
 measured the fix when it was made.
 
 .. list-table::

@@ -64,7 +64,11 @@ nominal phase the bump at (25, 25) um is VDD, and at the swapped phase VSS.
 
 The limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the
 virus power itself. It is shared 1.8% to the top, measured from the bumps, and
-0.6% to the slice, measured from its supply pins. The virus power of run top-23
+0.6% to the slice, measured from its supply pins. The slice of the repaired RTL
+(run slice-17) draws 57.1 mW over the virus traffic alone, with the memory port
+at its full rate, and misses its share on VSS. The top's figures below are
+those of release 1.0's top (run top-23, power over the whole virus run), since
+the top of the repaired RTL has no sign-off yet. The virus power of run top-23
 is 242.5 mW at TT (about 346 mA at 0.7 V), made of four slices at 56.7 mW and
 15.6 mW of the top's own logic and counter SRAMs. SRAM power in the IR analysis
 is a fixed figure per macro from the specification (5 mW for each tag and
@@ -77,7 +81,7 @@ Static IR drop                                           VDD     VSS     Limit
 Top, virus power, nominal phase (sign-off, top-23)       1.503%  1.522%  1.8%
 Top, 1.25 times, nominal phase (own script, top-23)      1.86%   1.86%   2.25%
 Top, 1.25 times, swapped phase (own script, top-23)      1.84%   1.84%   2.25%
-Slice, virus power, from its pins (sign-off, slice-16)   0.503%  0.483%  0.6%
+Slice, virus power, from its pins (sign-off, slice-17)   0.542%  0.610%  0.6%
 Stack, 1.25 times, worse phase (own script)              2.49%   2.46%   3%
 =======================================================  ======  ======  =====
 

@@ -26,8 +26,8 @@ Levels
    * - Partition
      - ``slc_slice``
      - ``u_slice0`` to ``u_slice3``, hardened once and placed four times
-     - 25,847
-     - 30,901
+     - 25,592
+     - 30,817
    * - Top
      - ``slc_quad``
      - one
@@ -35,7 +35,7 @@ Levels
      - 29,280 of its own
 
 Cell counts are standard cells without taps, fill or macros, as placed in runs
-slice-16 and top-23 (``scripts/slvt_share.py``). The plan was 22,000 cells for a slice and 12,000 for the
+slice-17 and top-23 (``scripts/slvt_share.py``); the top of the repaired RTL has not been counted. The plan was 22,000 cells for a slice and 12,000 for the
 top's own logic.
 
 The slice is instantiated without parameter overrides. Its tracker size is the

@@ -423,17 +423,79 @@ count of violations left.
      - 0
      - 3,565.6
      - 29,280
+   * - slice-17
+     - slice
+     - RTL repairs (20-bit reset generation, FILL check at acceptance), eight threads; sign-off: SIGNOFF OPEN, IR drop 0.610% on VSS under the windowed virus
+     - +14.5 (sign-off, SS)
+     - 0
+     - +25.6 (sign-off, SS); +11.2 (FF)
+     - 0
+     - 0
+     - 4,186.1
+     - 30,817
+   * - top-24
+     - top
+     - RTL repairs on slice-17, eight threads; stopped at global route (arms about 900 ps, epoch timer's clock gate 163 um from its registers)
+     - -160 (global route, before repair)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-25
+     - top
+     - clock gates moved beside their registers before the tree; stopped in detailed routing (core reset to the ready outputs)
+     - -115.9 (global route)
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - top-26
+     - top
+     - a reset branch of its own to the four ready gates; stopped in detailed routing (core reset to the slices' req_valid)
+     - -76.5 (global route)
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - top-27
+     - top
+     - the reset branch also to the four req_valid gates; detailed routing stopped at once (DRT-0222, buffers left without loads)
+     - -31.2 (global route)
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - top-28
+     - top
+     - buffers left without loads by the branch removed; in detailed routing when recorded
+     - -27.9 (global route); not signed off
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
 (top-3 to top-8), `closure.rst`_ (slice-10 to slice-13 and top-9 to top-20,
 the top grid study and the ECO trials), `release.rst`_ (release runs,
-slice-14 and top-21) and `hierarchy.rst`_ (slice-15, slice-16, top-22 and
+slice-14 and top-21), `hierarchy.rst`_ (slice-15, slice-16, top-22 and
 top-23: the slice's port budgets from flat timing, and the register clock
-on extracted parasitics).
+on extracted parasitics) and `repairs.rst`_ (slice-17 and top-24 to top-28:
+the RTL repairs of release 1.0).
 
 .. _release.rst: release.rst
 .. _hierarchy.rst: hierarchy.rst
+.. _repairs.rst: repairs.rst
 
 .. _slice_place.rst: slice_place.rst
 .. _top_place.rst: top_place.rst

@@ -253,6 +253,16 @@ placement of slice-15 and slice-16, not from a change of the grid.
      - VSS
      - 1.522%
      - ``u_slice2`` (302.7, 128.5) um
+   * - ``slice17_vdd.png``
+     - slice-17, sign-off, power over the virus window
+     - VDD
+     - 0.542%
+     - (82.8, 118.5) um, beside ``clkbuf_leaf_21_clk_regs_macro``
+   * - ``slice17_vss.png``
+     - slice-17, sign-off, power over the virus window
+     - VSS
+     - 0.610%
+     - ``clkbuf_leaf_21_clk_regs_macro`` (82.8, 118.8) um
 
 At 1.25 times the virus power (``scripts/ir_phases.py`` on top-23 with
 slice-16) the top reads 1.86% / 1.86% at the nominal phase and 1.84% / 1.84%

@@ -1,0 +1,155 @@
+RTL repairs of release 1.0
+==========================
+
+Release 1.0 (``966ea2f``) had three faults, each seen at the quad's ports. The
+repairs change the slice and the top, so both levels were laid out again from
+synthesis, with ``make`` in the working checkout, from an empty build folder,
+eight flow threads at both levels: runs slice-17, top-24 (stopped at global
+route), top-25 to top-27 (stopped in detailed routing) and top-28. Slice
+figures are from ``signoff run --record`` on slice-17, quad figures from
+``signoff run --record`` on top-28, and flat figures from ``make own-checks``
+on the same databases.
+
+Faults and repairs
+------------------
+
+Reset generation
+  The 4-bit generation in memory IDs was cleared whenever both synchronized
+  resets were low at once, and wrapped after 16 core resets. A FILL for a READ
+  sent before a reset of both domains, an overlap of the two, or sixteen core
+  resets then carried the generation of a READ sent after it and was
+  installed. The generation is now 20 bits (ID bits 31:12), advances with every
+  core reset and is cleared by no reset, so its power-up value is arbitrary.
+  The slice compares it when it accepts a FILL (``head_current``), which takes
+  the 20-bit compare out of the lookup cycle.
+
+Epoch ends
+  An epoch end was taken only while the counters were neither halved nor
+  cleared, but the timer restarted on every end. With ``EPOCH_CYCLES`` of 257
+  or 258 every other end was lost, and a ``CONTROL`` end during the clearing
+  after a core reset did nothing. An end is now held until the counters are
+  free, and an end that arrives while another is held is merged with it.
+
+BIST start
+  The TAP updated its instruction register and the BIST start toggle on the
+  rising edge that leaves Update-IR or Update-DR, so a start with TCK stopped
+  low in Update-DR did nothing. Both now update on the falling edge in
+  Test-Logic-Reset, Update-IR and Update-DR.
+
+Each fault has a test in the bench (``resets``, ``epoch`` and ``bist`` runs)
+that fails on the RTL of ``966ea2f`` and passes on the repaired RTL. On
+``966ea2f`` the held FILL got FILL and the READ after the resets the data from
+before the WRITE; ``EPOCH_COUNT`` rose by 20 in place of 40 at 257 and at 258,
+and read 0 after a ``CONTROL`` end written during the clearing; with TCK parked
+in Update-DR the request ports stayed ready and STATUS bits 7:4 read 0.
+
+The power virus
+---------------
+
+The sign-off power check averaged the whole ``virus`` run, about 9% of which
+is reset, sweep, drain and register reads, and the virus held the memory port
+at 676 requests per 1,000 cycles. The virus now keeps each slice's next memory
+request ready when the port acknowledges the last, which holds the port at its
+4 requests in 5 cycles (800), and the run fails below 800. It prints
+``virus_start_ns`` and ``virus_end_ns``, and the ``[power]`` table of both
+levels averages power between them (1,280.5 to 13,280.5 ns). About 37% of the
+lookups in the window get RETRY, because the misses must outrun the port.
+
+Slice-17
+--------
+
+Detailed routing on eight threads took about 54 minutes (11,843, 1,883, 1,472,
+53 and then 2 violations, which the stubborn-tile pass removed). The ECO read
+setup +14.5 ps and hold +11.0 ps, swapped five cells for setup and found no
+pin over 300 ps of slew.
+
+``signoff run --record``: SIGNOFF OPEN. Every check passes but ``ir``, whose
+miss stands in ``signoff/pending``::
+
+  fail drop/VSS: 0.60957 % (at most 0.6), 4.27 mV at clkbuf_leaf_21_clk_regs_macro (82.782, 118.8)
+
+The power under the window is 57.1 mW (slice-16: 56.7 mW over the whole run),
+and the peak is the same register clock leaf beside the tag SRAMs' clock pins
+as in slice-16, whose drop was 0.503% on VDD and 0.483% on VSS. The grid was
+not changed. Two mutants of the slice's new draw survived (the k = 3 adder of
+the share test in ``u_replace``, and ``s2_error`` in ``stage_writer``). Two
+directed tests in the ``traffic`` run now catch them: with the bench of
+``216cab8`` the slice's mutant check caught 30 of 30 and 20 of 20
+(``signoff run --only bench,mutants --record``), and the runs took 26.6 s
+together.
+
+.. list-table:: Slice, slice-16 against slice-17
+   :header-rows: 1
+
+   * - Figure
+     - slice-16
+     - slice-17
+   * - setup, SS / TT / FF
+     - +13.7 / +135.0 / +187.0 ps
+     - +14.5 / +127.2 / +188.9 ps
+   * - hold, SS / TT / FF
+     - +26.4 / +18.5 / +8.9 ps
+     - +25.6 / +18.8 / +11.2 ps
+   * - shift setup at SS
+     - +210.9 ps
+     - +249.6 ps
+   * - clock slew at TT, port skew at SS
+     - 45.3 ps, 36.6 ps
+     - 38.3 ps, 24.8 ps
+   * - worst signal slew at SS
+     - 319.7 ps
+     - under 300 ps (ECO)
+   * - power, IR drop
+     - 56.7 mW, 0.503%
+     - 57.1 mW, 0.610% (VSS)
+   * - placed cells, cell area
+     - 30,901, 4,199.3 um2
+     - 30,817, 4,186.1 um2
+
+Top-24 to top-28
+----------------
+
+Top-24 reached global route with the core clock's arms at 898, 911 and 885 ps
+(top-23: about 665 ps at global route), and its repair there began at -160 ps
+on ``u_slice2/req_valid``. It was stopped. The tree builder had inserted 125
+delay buffers on ``clk``, 20 of them ahead of the west arm's register tree and
+33 on the trunk, to balance the arms against the epoch timer's gated net
+(``u_stack_distance/timer_clk``): its 32 sinks averaged 168 um of wire,
+because the placer had left the gate 163 um south of its registers. The tree
+stage now moves a clock gate that stands more than 20 um from the centre of its
+registers to that centre before the arms are formed. On top-24's placement it
+moved two gates, the timer's and the register file's epoch length gate (29 um).
+
+Top-25 ran the tree stage and the rest on top-24's placement. The tree builder
+inserted 43 delay buffers on ``clk``, and the arms stood at 683, 692 and 675 ps
+at global route, but the global route stage's setup repair ended at -115.9 ps
+(8 endpoints), on the ``reqN_ready`` outputs. Each is the core reset ANDed
+with the slice's ready, and the reset reached the four gates at the north edge
+through its own buffer tree from the synchronizer in the south fence, 210 um
+away. In a development session on top-25's tree database (placement
+parasitics, SS)::
+
+  u_core_reset/u_sync/q  clock 703.3 ps, reference register 612.7 ps
+  synchronizer clock pin to req0_ready: 567 ps at global route, budget 450 ps
+  req3_ready / req0_ready / req2_ready / req1_ready:  -99.2 / -85.4 / -78.3 / -55.2 ps
+  with a branch of its own from the synchronizer: -54.9 / -27.3 / -43.2 / +9.5 ps
+
+Top-25 was stopped in detailed routing. The global route stage now gives the
+four gates that branch, a buffer beside the synchronizer's output gate, which
+the electrical repair then buffers along its length. Top-26 ran global route on
+top-25's tree database: its repair began at -183.6 ps and ended at -76.5 ps
+(7 endpoints), now on ``u_slice2/req_valid``, the same reset ANDed with
+``req2_valid`` at the slice's pin (-12.4 ps there in a development session on
+placement parasitics). Top-26 was stopped in detailed routing, and the branch
+now feeds those four gates too. Top-27's global route repair ended at -31.2 ps
+(3 endpoints, ``req3_ready``), but its detailed routing stopped at once::
+
+  [ERROR DRT-0222] Pin place4751/Y is not visited by any guide
+
+Buffers of the old reset tree that had driven only the moved gates were left
+without loads. The stage now removes them, back towards the tree's root (13 on
+top-25's tree database). Top-28 ran global route and the rest on top-25's tree
+database, and its global route repair ended at -27.9 ps (3 endpoints,
+``req3_ready``).
+
+Top-28 was in detailed routing (1,193 violations after its third pass) when these records were written, so the quad has no sign-off figures of the repaired design.

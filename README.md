@@ -10,51 +10,55 @@ access port), with 26 SRAM macros in all.
 
 ![routed quad](runs/top_gds.png)
 
-Release 1.0 is commit `966ea2f`. One `make signoff` at that commit, from a
-clean checkout with an empty build folder and an empty home directory,
-printed SIGNOFF PASS at `slc_slice` and then at `slc_quad`, and every one of
-the project's own scripts passed, flat timing across the hierarchy among them
-(functional setup +5.05 ps at SS, hold +1.76 ps at SS). `signoff run
---release` then printed SIGNOFF PASS at both levels (runs/release.rst). The
-release run rebuilt runs slice-16 and top-23, the slice byte for byte and the
-quad's netlist, DEF and GDS byte for byte; the figures below are those runs'.
-Commits after `966ea2f` change records and documents only.
+The design of this commit repairs three faults of release 1.0 (`966ea2f`):
+the reset generation in memory IDs could come back while FILLs that carried it
+were still out, epoch ends 257 or 258 cycles apart were lost, and a BIST start
+took effect only on the TCK edge that leaves Update-DR. Both levels were laid
+out again from synthesis (runs slice-17 and top-28, runs/repairs.rst), with
+`make` in the working checkout from an empty build folder. The slice (slice-17) gives SIGNOFF OPEN: every check passes but its static IR drop, which stands in `signoff/pending`. The quad's layout (top-28) was still in detailed routing when these records were written, so the quad has no sign-off at this commit and none of its figures below are of the repaired design.
+Release 1.0 and its clean-checkout run are recorded in runs/release.rst. No
+clean-checkout `make signoff` has been run at this commit.
 
 ## Targets and results
 
-Slice figures come from run slice-16 and quad figures from run top-23, each
-from `signoff run --record` in the working checkout, which wrote
-`runs/signoff.csv`, and the release run at `966ea2f` repeated every one of
-them (its `record` checks passed 18 of 18 at both levels). The SRAM timing views are typical-only, so every slack is
+Slice figures come from run slice-17, from `signoff run --record` in the
+working checkout, which wrote the slice's rows of `runs/signoff.csv`; the
+quad's rows there are still those of top-23. Bench, coverage and mutant
+figures come from the bench runs named, and scan and reset-check figures from
+the own scripts on slice-17. The quad has no layout figures of the repaired
+design. The SRAM timing views are typical-only, so every slack is
 an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and recorded
-in [runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst)
-and [runs/hierarchy.rst](runs/hierarchy.rst).
+in [runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst),
+[runs/hierarchy.rst](runs/hierarchy.rst) and
+[runs/repairs.rst](runs/repairs.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| lookups per 1,000 cycles, quad, sustained read workload | at least 3,400 | 3,649 (about 3,560 without READs answered RETRY) | bench run `sustained` |
+| lookups per 1,000 cycles, quad, sustained read workload | at least 3,400 | 3,655 | bench run `sustained` |
+| one lookup a cycle per slice, less one per fill, tag state change and shadow-tag write | requirement 1 | missed: a WRITE or INVAL that changes no tag state, a WRITE hit to a dirty line and a FILL that chooses its way again take two slots (2.00 cycles each in 400-request streams at the ports) | specification, Throughput and latency |
 | hit response | at most 6 cycles | 5 cycles | bench run `sustained` |
-| slice setup, SS / TT / FF, functional mode | at least 0 | +13.7 / +135.0 / +187.0 ps | sign-off, slice-16 |
-| slice hold, SS / TT / FF, both modes | at least 0 | +26.4 / +18.5 / +8.9 ps | sign-off, slice-16 |
-| quad setup, SS / TT / FF, functional mode | at least 0 | +5.0 / +97.6 / +137.5 ps; outputs +40.2 ps at SS | sign-off, top-23 |
-| quad hold, SS / TT / FF, both modes | at least 0 | +20.9 / +17.8 / +7.8 ps | sign-off, top-23 |
-| shift mode setup at SS, slice / quad | at least 0 | +210.9 ps (slice-16) / +382.6 ps (top-23) | sign-off |
-| flat timing across the hierarchy | at least 0 | functional setup +5.05 ps at SS and +137.47 ps at FF; hold +1.76 ps at SS and +4.00 ps at FF; shift mode passes (top-23 with slice-16) | `scripts/flat_sta.py` |
-| static IR drop at the virus power, VDD / VSS | slice 0.6%, top 1.8% | slice 0.503% / 0.483% (slice-16); top 1.503% / 1.522% (top-23) | sign-off |
-| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | top alone (limit 2.25%): nominal phase 1.86% / 1.86%, swapped 1.84% / 1.84%; stacked with the slice: nominal 2.49% / 2.46%, swapped 2.47% / 2.45% | `scripts/ir_phases.py`, top-23 with slice-16 |
-| power under the virus | | slice 56.7 mW (slice-16), quad 242.5 mW (top-23) | sign-off |
-| clock slew at TT | 60 ps | slice 45.3 ps (slice-16); top 49.3 ps (top-23) | sign-off |
-| port register skew on `clk` at SS | 50 ps | slice 36.6 ps (slice-16), top 36.8 ps (top-23) | sign-off |
-| signal slew | 320 ps | slice 319.7 ps (slice-16, after the ECO's slew swap), top 283.3 ps (top-23) | sign-off |
-| DRC, LVS, equivalence, gate-level bench, macros, grid | clean | pass at both levels | sign-off |
-| outline | slice 21,400 um2, quad 113,500 um2 | slice 104.22 x 205.20 um (21,386 um2), quad 476.28 x 238.14 um (113,421 um2) | sign-off goals |
-| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,847 / 30,901 (slice-16); top's own 24,167 / 29,280, quad 152,884 placed (top-23) | sign-off, `scripts/slvt_share.py` |
-| SLVT share of cells | at most 32% | slice 12.56%, top's own 2.48%, quad 10.63% (top-23 with slice-16) | `scripts/slvt_share.py` |
-| scan | every flop but the TAP and the synchronizers' first stages | slice 3,997 flops on 8 chains, quad 40 chains of 300 to 500 flops; shift simulation passes | `scripts/scan_shift.py` |
-| no unknown control output after reset | none | none on RTL and on both routed netlists | `scripts/reset_xcheck.sh` |
-| coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.32% / 99.78% and 99.29% | sign-off |
-| mutants caught, quad / slice | 26 of 30 and 14 of 20 | 28 and 20 / 30 and 20 | sign-off |
-| memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on the routed netlists | bench run `bist`, sign-off gate-level bench |
+| memory port under the virus | 4 requests in 5 cycles | 800 per 1,000 cycles over the power window | bench run `virus` |
+| slice setup, SS / TT / FF, functional mode | at least 0 | +14.5 / +127.2 / +188.9 ps | sign-off, slice-17 |
+| slice hold, SS / TT / FF, both modes | at least 0 | +25.6 / +18.8 / +11.2 ps | sign-off, slice-17 |
+| quad setup, SS / TT / FF, functional mode | at least 0 | not signed off at this commit (top-28 in detailed routing); global route read -27.9 ps at SS on `req3_ready` | sign-off, top-28 |
+| quad hold, SS / TT / FF, both modes | at least 0 | not signed off at this commit | sign-off, top-28 |
+| shift mode setup at SS, slice / quad | at least 0 | +249.6 ps (slice-17) / not signed off (top-28) | sign-off |
+| flat timing across the hierarchy | at least 0 | not run at this commit | `scripts/flat_sta.py` |
+| static IR drop at the virus power | slice 0.6%, top 1.8% | slice 0.610% on VSS, missed (slice-17); top not signed off (top-28) | sign-off |
+| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | not run at this commit | `scripts/ir_phases.py`, top-28 with slice-17 |
+| power under the virus, averaged over virus traffic alone | | slice 57.1 mW (slice-17), quad not signed off (top-28) | sign-off |
+| clock slew at TT | 60 ps | slice 38.3 ps (slice-17); top not signed off (top-28) | sign-off |
+| port register skew on `clk` at SS | 50 ps | slice 24.8 ps (slice-17), top not signed off (top-28) | sign-off |
+| signal slew | 320 ps | slice under 300 ps (slice-17, ECO), top not signed off (top-28) | sign-off, ECO log |
+| DRC, LVS, equivalence, gate-level bench, macros, grid | clean | pass at the slice (slice-17); the quad not signed off at this commit | sign-off |
+| outline | slice 21,400 um2, quad 113,500 um2 | slice 104.11 x 205.20 um (21,364 um2), quad 476.28 x 238.14 um (113,421 um2, floorplan unchanged) | sign-off goals |
+| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,592 / 30,817 (slice-17); the quad not signed off (top-28) | sign-off, `scripts/slvt_share.py` |
+| SLVT share of cells | at most 32% | not run at this commit | `scripts/slvt_share.py` |
+| scan | every flop but the TAP and the synchronizers' first stages | slice 8 chains of 496 to 502 flops, shift simulation passes (slice-17); the quad's not run at this commit | `scripts/scan_shift.py` |
+| no unknown control output after reset | none | none on the RTL and on the slice's routed netlist (slice-17); the quad's netlist not run at this commit | `scripts/reset_xcheck.sh` |
+| coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.33% (CI run at `1d9aa90`) / 99.78% and 99.29% | sign-off |
+| mutants caught, quad / slice | 26 of 30 and 14 of 20 | quad 28 and 20, slice 30 and 20 (CI run at `1d9aa90`; slice-17's whole run, before the last two slice tests, caught 29 and 19) | sign-off |
+| memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on the slice's netlists; the quad's netlists not run at this commit | bench run `bist`, sign-off gate-level bench |
 
 ## Closed and open
 
@@ -71,44 +75,44 @@ levels (`scripts/ir_phases.py`), IR maps (`scripts/ir_map.py`) and cells by
 unit (`scripts/cells_by_unit.py`). The flow repeated byte for byte from an
 empty build folder at both levels at `617c7c0`, the GDS headers aside; the
 GDS dates are now cleared (`flow/common/gds_dates.py`). The slice's port
-budgets are derived from flat timing (specification, Slice port budgets). On
-the present flow the slice (run slice-16) and the quad (run top-23) pass every
-sign-off check and every own script, and release 1.0 (`966ea2f`) repeated them
-from a clean checkout, the release bars included.
+budgets are derived from flat timing (specification, Slice port budgets). Release 1.0
+(`966ea2f`) passed every sign-off check and own script from a clean checkout,
+the release bars included. Since then, the three RTL repairs with a test of
+each, the power virus at the memory port's rate with its power window, and the
+cases that the interface and integration notes left open are closed.
 
 RTL freeze: the RTL of commit `096973b` was frozen. The memory port stage
-(`dc82c5a`) and the bandwidth unit's return to per-class charging (`0dcc269`)
-changed it since, each with its timing report as the reason in its commit
-message; the RTL of `0dcc269` is the frozen RTL now.
+(`dc82c5a`), the bandwidth unit's return to per-class charging (`0dcc269`)
+and the three repairs of release 1.0 (`c1a2237`) changed it since, each with
+its reason in its commit message; the RTL of `c1a2237` is the frozen RTL now.
 
 Open:
 
-- The quad's margins are thin: setup +5.0 ps at SS and hold +7.8 ps at FF in
-  sign-off, flat hold +1.76 ps at SS (top-23). The mean clock arrival of the
-  quad's port registers on `clk` is 574 ps at SS, so the 5% derates take
-  about 57 ps from every path between clocks or levels that shares no clock
-  path. The insertion comes mostly from the slices' trunk: the clock enters at
-  the west edge and runs about 400 um east to slice 3, and slices 0 to 2 take
-  7, 5 and 3 delay buffers to match it. The insertion-delay work (a feed at
-  the middle of the quad or an H-tree to the slice pins, clock nets on upper
-  layers with their own rule) has not been done.
-- Global-route parasitics read the core clock's arms 50 to 60 ps later at SS
-  than extraction does (top-23), so the balancing done at global route is off
-  by that much once routed. The ECO takes it back on extracted parasitics by
-  threshold-voltage swaps: the register clock's delay buffers, and the slices'
-  own clock buffers (runs/hierarchy.rst, runs/closure.rst). The balancing at
-  global route itself is unchanged.
+- The slice's static IR drop under the virus is 0.610% on VSS against its
+  0.6% share (slice-17), and stands in `signoff/pending`. The power is now
+  averaged over virus traffic alone with the memory port at its full rate
+  (57.1 mW). The peak is the register clock's leaf buffer beside the tag
+  SRAMs' clock pins, as in slice-16 (0.503%), and the grid was not changed.
+- The quad is not signed off at this commit. Its layout, run top-28, was in detailed routing when these records were written; its global route stage read -27.9 ps of setup at SS on `req3_ready` (runs/repairs.rst). Flat timing, the quad's scan shift, SLVT share, IR phases and the reset check on its netlist were not run on the repaired design.
+- Requirement 1 is missed for requests that change no tag state: every WRITE
+  and INVAL takes two slots, as does a FILL that chooses its way again
+  (specification, Throughput and latency).
+- No clean-checkout `make signoff` has been run at this commit; the layout was
+  built by `make` in the working checkout from an empty build folder.
+- The insertion delay of the quad's clock (574 ps at the port registers at SS
+  in top-23) was not cut. The 5% derates take about 60 ps from every path between
+  clocks or levels that shares no clock path. The clock enters at the west
+  edge and runs about 400 um east to slice 3, and slices 0 to 2 take delay
+  buffers to match it.
+- Global-route parasitics read the core clock's arms later than extraction
+  does, so the balancing done at global route is off once routed. The ECO
+  takes it back on extracted parasitics by threshold-voltage swaps (register
+  clock and slice clock buffers).
 - The top's ECO keeps its own copy of the slew swap that the slice's ECO takes
   from `flow/common/slew_swap.tcl`.
-- Not open any more but not from grid work: the slice's IR drop keeps 16% of
-  its 0.6% share on VDD (0.503%, slice-16), more than the 10% aimed at. The margin came with the new cell placement of
-  slice-15 and slice-16, not from work on the grid; its peak is still a leaf
-  buffer of the register clock tree beside the tag SRAMs' clock pins.
-- The slice's worst signal slew is 319.7 ps at SS against 320 ps (slice-16),
-  after its ECO swapped the driver to SLVT; the 300 ps aim is not met there.
-- The ECO of both levels swaps threshold-voltage flavours only, the top's also
-  on slew after routing; a trial with buffers and an incremental route on the
-  top's routed database stopped with DRT-1231 (runs/closure.rst).
+- The ECO of both levels swaps threshold-voltage flavours only; a trial with
+  buffers and an incremental route on the top's routed database stopped with
+  DRT-1231 (runs/closure.rst).
 
 Known weaknesses:
 
@@ -127,8 +131,9 @@ Known weaknesses:
 - The registers run drives STALE_COUNT of every slice into saturation with
   65,540 stale FILLs. ERROR_COUNT, DROP_COUNT and PARITY_COUNT are never
   driven there, so a fault in their saturation alone would go unseen.
-- The sustained figure counts READs answered with RETRY as lookups (3,649);
-  without them it is about 3,560, still above 3,400.
+- The sustained figure counts READs answered with RETRY as lookups (3,655 in
+  the bench of this commit). Without them it was about 3,560 in release 1.0's
+  bench, and it was not measured again.
 - The slice's `test_mode` port is unused, since its reset arrives synchronized
   from the top, and is listed under `[[allow]]`.
 - A FILL within the four slots after a READ to its set takes one more slot,
@@ -143,6 +148,25 @@ Known weaknesses:
   not sign-off's (integration notes).
 - A checkerboard bump array gives a copy of the quad two phases: the quad's
   origin must lie on the chip's bump grid (integration notes).
+- A BIST start during a run restarts the engines that have already finished
+  and clears their done and fail flags, so a fail from the first run of a
+  restarted engine is lost (interface specification, Memory BIST and test
+  access). The repairs of this release changed nothing there.
+- To hold the memory port at its full rate, the virus outruns it with misses:
+  about 37% of the lookups in the power window get RETRY and write no tag.
+- The reset generation has no reset. The four-state reset check gives it a
+  power-up value by forcing the D pins of its flops for the first eight
+  `clk` edges, which assumes that each netlist flop holds its bit true (the
+  check then fails, not passes, if one does not).
+- The message model keeps two reset generations, so a READ stays out over one
+  core reset at most there; the bound of 2^20 - 1 core resets is not modelled.
+- The bench sees the BIST start close the ports 5 cycles after the falling TCK
+  edge only; its TCK phase is fixed, so the crossing's one cycle of slack is
+  not exercised.
+- In the interface specification, three edge cases are derived from the RTL
+  and not simulated: a `reg_rst_n` rise that meets a `reg_clk` edge, an
+  Update-DR falling edge that meets a `clk` edge, and the two-period minimum
+  reset width.
 
 ## Using it
 
