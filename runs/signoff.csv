@@ -1,20 +1,22 @@
 name,figure,value
 slc_quad,bench_hit_latency_cycles,5
-slc_quad,bench_lookups_per_kcycle,3649
-slc_quad,bench_memory_requests_per_kcycle,676
-slc_quad,cell_area_um2,3565.64
+slc_quad,bench_lookups_per_kcycle,3655
+slc_quad,bench_memory_requests_per_kcycle,800
+slc_quad,bench_virus_end_ns,13280.5
+slc_quad,bench_virus_start_ns,1280.5
+slc_quad,cell_area_um2,3663.78
 slc_quad,core_area_um2,111883
 slc_quad,die_area_um2,113421
 slc_quad,excepted_endpoints,221
 slc_quad,exceptions,13
-slc_quad,hold_slack_ns,0.007823
+slc_quad,hold_slack_ns,0.005254
 slc_quad,max_delays_ns,11
 slc_quad,period_ns,1
-slc_quad,power_mw,242.516
-slc_quad,setup_slack_ns,0.005047
-slc_quad,synth_cells,24167
-slc_quad,timed_endpoints,12487
-slc_quad,wire_length_um,298531
+slc_quad,power_mw,244.488
+slc_quad,setup_slack_ns,0.003657
+slc_quad,synth_cells,24237
+slc_quad,timed_endpoints,12807
+slc_quad,wire_length_um,312478
 slc_slice,bench_hit_latency_cycles,5
 slc_slice,bench_lookups_per_kcycle,3655
 slc_slice,bench_memory_requests_per_kcycle,800

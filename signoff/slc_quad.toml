@@ -146,7 +146,7 @@ reason = "the quad number is a strap tied on the die, so it never changes while 
 # in the slice view, so they read as asynchronous.
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.miss_payload[3]", "u_slice*.miss_payload[4]", "u_slice*.miss_payload[16]", "u_slice*.miss_payload[17]", "u_slice*.miss_payload[18]", "u_slice*.miss_payload[19]", "u_slice*.miss_payload[20]", "u_slice*.miss_payload[21]", "u_slice*.miss_payload[22]", "u_slice*.miss_payload[23]", "u_slice*.miss_payload[24]", "u_slice*.miss_payload[25]", "u_slice*.miss_payload[26]", "u_slice*.miss_payload[27]", "u_slice*.miss_payload[28]", "u_slice*.miss_payload[29]", "u_slice*.miss_payload[30]", "u_slice*.miss_payload[31]", "u_slice*.miss_payload[77]", "u_slice*.miss_payload[78]", "u_slice*.miss_payload[79]"]
+from = ["u_slice*.miss_payload[3]", "u_slice*.miss_payload[4]", "u_slice*.miss_payload[77]", "u_slice*.miss_payload[78]", "u_slice*.miss_payload[79]"]
 reason = "constant inside each slice, so they never change"
 
 # the bump feed points, written by flow/top/bumps.py from the power grid
