@@ -7,10 +7,10 @@ gives the failing case, its severity, the fix now in the specification (or the
 reason for none) and the test or run that covers it. Rows from the protocol
 models follow the review rows.
 
-Results in the design of run slice-17 (the top of the repaired RTL has no
-sign-off yet): every bench run and case named below passes in sign-off's
-``bench`` check on the RTL and in its ``gatesim`` check on the slice's
-synthesized and final netlists, from four seeds; the reference model tests pass in ``make ci``; the message
+Results in the design of runs slice-17 and top-28: every bench run and case
+named below passes in sign-off's ``bench`` check on the RTL and in its
+``gatesim`` check on the synthesized and final netlists of both levels, from
+four seeds; the reference model tests pass in ``make ci``; the message
 model ends with no error found (611,920 states), and the pipeline model, which
 the repairs do not touch, ended so in release 1.0 (4,525,434 states) and was
 not run again. Runs named in a row are those that

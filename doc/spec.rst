@@ -31,11 +31,11 @@ Levels
    * - Top
      - ``slc_quad``
      - one
-     - 24,167 of its own
-     - 29,280 of its own
+     - 24,237 of its own
+     - 30,285 of its own
 
 Cell counts are standard cells without taps, fill or macros, as placed in runs
-slice-17 and top-23 (``scripts/slvt_share.py``); the top of the repaired RTL has not been counted. The plan was 22,000 cells for a slice and 12,000 for the
+slice-17 and top-28 (``scripts/slvt_share.py``). The plan was 22,000 cells for a slice and 12,000 for the
 top's own logic.
 
 The slice is instantiated without parameter overrides. Its tracker size is the

@@ -475,13 +475,23 @@ count of violations left.
      -
    * - top-28
      - top
-     - buffers left without loads by the branch removed; in detailed routing when recorded
-     - -27.9 (global route); not signed off
-     - 
-     - 
+     - buffers left without loads by the branch removed; sign-off: SIGNOFF FAIL on clocks (reset synchronizer's leaf, port skew 92.4 ps, slew 71.5 ps) and on a stale crossing entry; flat setup -20.32 ps at SS
+     - +5.4 (sign-off, SS); -27.9 at global route
      - 0
-     - 
-     - 
+     - +13.8 (sign-off, SS); +5.3 (FF)
+     - 0
+     - 0
+     - 3,663.8
+     - 30,285
+   * - slice-18
+     - slice
+     - slice-17's flow with one more M5 strap pair inside each tag SRAM column, second checkout; sign-off: IR 0.351% / 0.348%, every check passes but the pending row that it retires
+     - +10.7 (sign-off, SS)
+     - 0
+     - +24.8 (sign-off, SS); +9.1 (FF)
+     - 0
+     - 0
+     - 4,193.2
      - 
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
@@ -490,8 +500,8 @@ Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 the top grid study and the ECO trials), `release.rst`_ (release runs,
 slice-14 and top-21), `hierarchy.rst`_ (slice-15, slice-16, top-22 and
 top-23: the slice's port budgets from flat timing, and the register clock
-on extracted parasitics) and `repairs.rst`_ (slice-17 and top-24 to top-28:
-the RTL repairs of release 1.0).
+on extracted parasitics) and `repairs.rst`_ (slice-17, slice-18 and top-24 to top-28:
+the RTL repairs of release 1.0 and the slice grid).
 
 .. _release.rst: release.rst
 .. _hierarchy.rst: hierarchy.rst

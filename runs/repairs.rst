@@ -58,7 +58,7 @@ lookups in the window get RETRY, because the misses must outrun the port.
 Slice-17
 --------
 
-Detailed routing on eight threads took about 54 minutes (11,843, 1,883, 1,472,
+Detailed routing on eight threads took 7,098 s, beside the top runs (11,843, 1,883, 1,472,
 53 and then 2 violations, which the stubborn-tile pass removed). The ECO read
 setup +14.5 ps and hold +11.0 ps, swapped five cells for setup and found no
 pin over 300 ps of slew.
@@ -152,4 +152,86 @@ top-25's tree database). Top-28 ran global route and the rest on top-25's tree
 database, and its global route repair ended at -27.9 ps (3 endpoints,
 ``req3_ready``).
 
-Top-28 was in detailed routing (1,193 violations after its third pass) when these records were written, so the quad has no sign-off figures of the repaired design.
+Top-28 ran detailed routing again from its global route database after the
+session that had started it ended (0 violations, 5,049 s beside the slice run
+below), then the ECO (2,847 s: 87 setup swaps, 5 slew swaps, worst setup
++1.0 ps and hold +5.3 ps on its own reading) and the rest.
+
+Sign-off of top-28 (``signoff run -j 8 signoff/slc_quad.toml --record``, with
+slice-17): SIGNOFF FAIL, 27 checks pass; ``clocks`` and ``crossings`` fail and
+``levels`` is open on slice-17's IR row::
+
+  setup  SS / TT / FF       +5.4 / +109.6 / +159.5 ps (output setup +3.7 ps at SS, mem_valid)
+  hold   SS / TT / FF       +13.8 / +15.6 / +5.3 ps
+  shift setup at SS         +364.6 ps
+  power                     244.5 mW over the virus window (each slice 57.1 mW)
+  IR, nominal phase         VDD 1.515%, VSS 1.532% (limit 1.8%)
+  clocks  port_skew/func/SS/clk  92.4 ps (limit 50), u_core_reset/u_sync/q at 696.4 ps, mean 604.0 ps
+  clocks  slew/func/TT           71.5 ps (limit 60), 9 pins of clkbuf_leaf_28_clk_south_arm_net_regs
+  crossings  static/u_slice*.miss_payload[3]: bits 16 to 31 match no crossing
+
+Cause of the clock misses, read in a development session on the final
+database: the tree stage splits a leaf whose register pins span more than
+60 um, and leaves the old buffer where it stood. ``clkbuf_leaf_28`` kept 9
+sinks (the core reset synchronizer and seven arbiter flops, centroid at
+(230.8, 23.9) um) and stayed at (286.6, 24.6) um, 56 um away, behind two wire
+buffers of the trunk (``wire7198``, ``wire7197``). The synchronizer's output
+now drives the ``reqN_ready`` gates, so it is a port register and its late
+clock is judged against the mean. No other leaf buffer stands more than 21 um
+from the centroid of its sinks. Not mended in this layout: a mend moves the
+buffer to its sinks when the leaf is split, and needs a new tree.
+
+The crossing entry listed the miss payload bits 16 to 31 as constants inside
+each slice. Since the repair they carry the reset generation from the top's
+register, so they are timed, and the entry now lists bits 3, 4 and 77 to 79
+only; ``signoff run --only crossings --out build/signoff/quad_crossings``
+then passes (9 of 9).
+
+Own scripts on top-28 with slice-17 (``make own-checks`` parts, working
+checkout):
+
+- scan shift: 40 chains of 306 to 502 flops pass (617 s);
+- reset X check on both routed netlists: pass;
+- SLVT share: slice 13.85%, top's own cells 2.24%, quad 11.56% (153,553 cells)
+  against 32%;
+- IR at 1.25 times the virus power: top 1.87% / 1.87% (nominal) and 1.86% /
+  1.86% (swapped) against 2.25%; stacked with the slice 2.55% / 2.63% and
+  2.53% / 2.62% against 3%;
+- flat timing: FAIL at SS in the functional mode, setup -20.32 ps on one
+  endpoint, ``generation[4]`` into ``u_slice0/u_port.head_current``. The
+  generation registers hang on the same south arm behind the trunk's wire
+  buffers (clock 764.7 ps at SS, flat), and the path crosses to slice 0 at the
+  west end. The slice's view reads it as passing. Hold passes (+13.80 ps at
+  SS, +5.25 ps at FF), and the shift mode passes.
+
+Slice grid (slice-18)
+---------------------
+
+Slice-17's IR peak on VSS (0.610%) and slice-16's (0.503% on VDD) stood at
+the east ends of the rails between the tag SRAM columns, at (82.8, 118.8) um:
+the core's M5 straps are removed inside the macros' halos, so those rails ran
+4.85 um past their last VSS strap, and the register clock's leaf buffer for
+the east tags' clock pins sat at their end. The west rails ran 3.1 um, and
+the channel between the shadow SRAM and the east tags had no strap of the
+pitch below the PLRU (the grid generator's channel repair put one there).
+The power stage adds one M5 pair inside each column's rows, 0.6 um from the
+west halo and 1.3 um from the east one, running the core's height.
+
+An OpenROAD estimate on the tree databases (input activity 0.3, not
+sign-off's) read the VSS worst at 4.93 mV for slice-17 and 4.29 mV for
+slice-18, and the east hot spot was gone. Slice-18 ran the whole slice flow
+in a second checkout with the change (eight threads; detailed routing 0
+violations), and its ``signoff run -j 6 --record`` gave 26 checks passing
+and one item failing: the pending IR row, since nothing fails under it any
+more. That checkout had no lock to compare, so ``lock`` read N/A there::
+
+  IR                  VDD 0.351% at clkbuf_leaf_12_clk_regs_macro, VSS 0.348% at the PLRU macro (limit 0.6%)
+  setup SS / TT / FF  +10.7 / +133.9 / +199.6 ps
+  hold  SS / TT / FF  +24.8 / +17.0 / +9.1 ps
+  shift setup at SS   +246.1 ps
+  clock slew 37.4 ps at TT, port skew 32.5 ps at SS, signal slew 292.7 ps at SS
+  power 57.1 mW, cell area 4,193.2 um2
+
+The pending row is removed with the change. The quad was not laid out on
+slice-18: a new slice view rebuilds the top from synthesis, and the quad
+figures above are of top-28 on slice-17.

@@ -13,6 +13,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The core's M5 straps end at the macros' halos, so the rails between the tag SRAM columns are fed
+# from one side only. With the pitch alone, the east rails ran 4.85 um past their last VSS strap,
+# and the register clock's leaf buffer beside the east tags' clock pins, at the end of such a rail,
+# was the slice's peak drop (0.610% of VSS under the virus). One more pair inside each column's
+# rows, 0.6 um from the west halo and 1.3 um from the east one, feeds those rail ends; the east
+# pair also runs through the channel between the shadow SRAM and the east tags.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 60.0 -offset 19.404 -number_of_straps 2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -263,7 +263,34 @@ placement of slice-15 and slice-16, not from a change of the grid.
      - VSS
      - 0.610%
      - ``clkbuf_leaf_21_clk_regs_macro`` (82.8, 118.8) um
+   * - ``top28_vdd.png``
+     - top-28 with slice-17, sign-off, nominal phase, power over the virus window
+     - VDD
+     - 1.515%
+     - ``u_slice1`` (190.3, 128.9) um
+   * - ``top28_vss.png``
+     - top-28 with slice-17, sign-off, nominal phase, power over the virus window
+     - VSS
+     - 1.532%
+     - ``u_slice2`` (302.6, 128.5) um
+   * - ``slice18_vdd.png``
+     - slice-18 (one more strap pair in each tag column), sign-off
+     - VDD
+     - 0.351%
+     - ``clkbuf_leaf_12_clk_regs_macro`` (41.5, 99.1) um
+   * - ``slice18_vss.png``
+     - slice-18 (one more strap pair in each tag column), sign-off
+     - VSS
+     - 0.348%
+     - ``u_replace.u_plru.u_macro`` (48.2, 83.6) um
 
 At 1.25 times the virus power (``scripts/ir_phases.py`` on top-23 with
 slice-16) the top reads 1.86% / 1.86% at the nominal phase and 1.84% / 1.84%
 at the swapped one, and the stack 2.49% / 2.46% and 2.47% / 2.45%, against 3%.
+
+At 1.25 times the virus power over its window (``scripts/ir_phases.py`` on
+top-28 with slice-17) the top reads 1.87% / 1.87% at the nominal phase and
+1.86% / 1.86% at the swapped one, and the stack with slice-17 2.55% / 2.63%
+and 2.53% / 2.62%, against 3%. The maps were drawn by ``scripts/ir_map.py``
+from the sign-off runs' voltage files, at 1 um (top) and 0.5 um (slice) a
+pixel.

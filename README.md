@@ -15,18 +15,27 @@ the reset generation in memory IDs could come back while FILLs that carried it
 were still out, epoch ends 257 or 258 cycles apart were lost, and a BIST start
 took effect only on the TCK edge that leaves Update-DR. Both levels were laid
 out again from synthesis (runs slice-17 and top-28, runs/repairs.rst), with
-`make` in the working checkout from an empty build folder. The slice (slice-17) gives SIGNOFF OPEN: every check passes but its static IR drop, which stands in `signoff/pending`. The quad's layout (top-28) was still in detailed routing when these records were written, so the quad has no sign-off at this commit and none of its figures below are of the repaired design.
-Release 1.0 and its clean-checkout run are recorded in runs/release.rst. No
-clean-checkout `make signoff` has been run at this commit.
+`make` in the working checkout, the quad at commit `496418d`. The quad
+(top-28 with slice-17) gives SIGNOFF FAIL: setup, hold, IR, power, DRC, LVS
+and the bench pass, but the core reset synchronizer's clock leaf fails the
+clock checks, and flat timing misses setup by 20.3 ps on one path. The slice
+grid of this commit adds one strap pair in each tag SRAM column; the slice
+built with it (slice-18) passes every sign-off check that ran (its one
+failing item asked for the pending IR row to go, which this commit does, and
+`lock` was not compared), its IR drop down from 0.610% to 0.351%, but the quad has not been laid out on it. Release 1.0 and
+its clean-checkout run are recorded in runs/release.rst. No clean-checkout
+`make signoff` has been run at this commit.
 
 ## Targets and results
 
-Slice figures come from run slice-17, from `signoff run --record` in the
-working checkout, which wrote the slice's rows of `runs/signoff.csv`; the
-quad's rows there are still those of top-23. Bench, coverage and mutant
-figures come from the bench runs named, and scan and reset-check figures from
-the own scripts on slice-17. The quad has no layout figures of the repaired
-design. The SRAM timing views are typical-only, so every slack is
+Slice figures come from run slice-18 (the slice flow of this commit, run in a
+second checkout with no lock to compare), from `signoff run --record`, which
+wrote the slice's rows of `runs/signoff.csv`; slice-17's figures, on which the
+quad stands, are in runs/index.rst. Quad figures come from `signoff run
+--record` on top-28 with slice-17 at commit `496418d`, which wrote the
+quad's rows. Bench, coverage and mutant figures come from the bench runs
+named, and scan, reset-check, SLVT, IR-phase and flat-timing figures from the
+own scripts on top-28 with slice-17. The SRAM timing views are typical-only, so every slack is
 an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and recorded
 in [runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst),
 [runs/hierarchy.rst](runs/hierarchy.rst) and
@@ -38,27 +47,27 @@ in [runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst),
 | one lookup a cycle per slice, less one per fill, tag state change and shadow-tag write | requirement 1 | missed: a WRITE or INVAL that changes no tag state, a WRITE hit to a dirty line and a FILL that chooses its way again take two slots (2.00 cycles each in 400-request streams at the ports) | specification, Throughput and latency |
 | hit response | at most 6 cycles | 5 cycles | bench run `sustained` |
 | memory port under the virus | 4 requests in 5 cycles | 800 per 1,000 cycles over the power window | bench run `virus` |
-| slice setup, SS / TT / FF, functional mode | at least 0 | +14.5 / +127.2 / +188.9 ps | sign-off, slice-17 |
-| slice hold, SS / TT / FF, both modes | at least 0 | +25.6 / +18.8 / +11.2 ps | sign-off, slice-17 |
-| quad setup, SS / TT / FF, functional mode | at least 0 | not signed off at this commit (top-28 in detailed routing); global route read -27.9 ps at SS on `req3_ready` | sign-off, top-28 |
-| quad hold, SS / TT / FF, both modes | at least 0 | not signed off at this commit | sign-off, top-28 |
-| shift mode setup at SS, slice / quad | at least 0 | +249.6 ps (slice-17) / not signed off (top-28) | sign-off |
-| flat timing across the hierarchy | at least 0 | not run at this commit | `scripts/flat_sta.py` |
-| static IR drop at the virus power | slice 0.6%, top 1.8% | slice 0.610% on VSS, missed (slice-17); top not signed off (top-28) | sign-off |
-| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | not run at this commit | `scripts/ir_phases.py`, top-28 with slice-17 |
-| power under the virus, averaged over virus traffic alone | | slice 57.1 mW (slice-17), quad not signed off (top-28) | sign-off |
-| clock slew at TT | 60 ps | slice 38.3 ps (slice-17); top not signed off (top-28) | sign-off |
-| port register skew on `clk` at SS | 50 ps | slice 24.8 ps (slice-17), top not signed off (top-28) | sign-off |
-| signal slew | 320 ps | slice under 300 ps (slice-17, ECO), top not signed off (top-28) | sign-off, ECO log |
-| DRC, LVS, equivalence, gate-level bench, macros, grid | clean | pass at the slice (slice-17); the quad not signed off at this commit | sign-off |
+| slice setup, SS / TT / FF, functional mode | at least 0 | +10.7 / +133.9 / +199.6 ps (slice-18); slice-17 +14.5 / +127.2 / +188.9 ps | sign-off |
+| slice hold, SS / TT / FF, both modes | at least 0 | +24.8 / +17.0 / +9.1 ps (slice-18); slice-17 +25.6 / +18.8 / +11.2 ps | sign-off |
+| quad setup, SS / TT / FF, functional mode | at least 0 | +5.4 / +109.6 / +159.5 ps; output setup +3.7 ps at SS (`mem_valid`) | sign-off, top-28 |
+| quad hold, SS / TT / FF, both modes | at least 0 | +13.8 / +15.6 / +5.3 ps | sign-off, top-28 |
+| shift mode setup at SS, slice / quad | at least 0 | +246.1 ps (slice-18) / +364.6 ps (top-28) | sign-off |
+| flat timing across the hierarchy | at least 0 | missed: functional setup -20.32 ps at SS on one path, `generation[4]` into slice 0's `head_current`; hold +13.80 ps (SS) and +5.25 ps (FF), shift mode passes | `scripts/flat_sta.py`, top-28 with slice-17 |
+| static IR drop at the virus power | slice 0.6%, top 1.8% | slice 0.351% / 0.348% (slice-18; slice-17 0.542% / 0.610%, missed); top 1.515% / 1.532% (top-28) | sign-off |
+| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | stacked 2.55% / 2.63% (nominal), 2.53% / 2.62% (swapped); top alone 1.87% against 2.25% | `scripts/ir_phases.py`, top-28 with slice-17 |
+| power under the virus, averaged over virus traffic alone | | slice 57.1 mW (slice-17 and slice-18), quad 244.5 mW (top-28) | sign-off |
+| clock slew at TT | 60 ps | slice 37.4 ps (slice-18); top 71.5 ps, missed, on the 9 pins of the core reset synchronizer's leaf (top-28) | sign-off |
+| port register skew on `clk` at SS | 50 ps | slice 32.5 ps (slice-18); top 92.4 ps, missed, at the core reset synchronizer's output flop (top-28) | sign-off |
+| signal slew | 320 ps | slice 292.7 ps (slice-18), top 293.9 ps (top-28) | sign-off |
+| DRC, LVS, equivalence, gate-level bench, macros, grid | clean | pass at both levels (slice-18, top-28) | sign-off |
 | outline | slice 21,400 um2, quad 113,500 um2 | slice 104.11 x 205.20 um (21,364 um2), quad 476.28 x 238.14 um (113,421 um2, floorplan unchanged) | sign-off goals |
-| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,592 / 30,817 (slice-17); the quad not signed off (top-28) | sign-off, `scripts/slvt_share.py` |
-| SLVT share of cells | at most 32% | not run at this commit | `scripts/slvt_share.py` |
-| scan | every flop but the TAP and the synchronizers' first stages | slice 8 chains of 496 to 502 flops, shift simulation passes (slice-17); the quad's not run at this commit | `scripts/scan_shift.py` |
-| no unknown control output after reset | none | none on the RTL and on the slice's routed netlist (slice-17); the quad's netlist not run at this commit | `scripts/reset_xcheck.sh` |
+| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,592 / 30,817 (slice-17), top 24,237 / 30,285 (top-28) | sign-off, `scripts/slvt_share.py` |
+| SLVT share of cells | at most 32% | quad 11.56% of 153,553 cells (slice 13.85%, top's own 2.24%) | `scripts/slvt_share.py`, top-28 with slice-17 |
+| scan | every flop but the TAP and the synchronizers' first stages | quad 40 chains of 306 to 502 flops, shift simulation passes (top-28 with slice-17) | `scripts/scan_shift.py` |
+| no unknown control output after reset | none | none on the RTL and on both routed netlists (top-28 with slice-17) | `scripts/reset_xcheck.sh` |
 | coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.33% (CI run at `1d9aa90`) / 99.78% and 99.29% | sign-off |
 | mutants caught, quad / slice | 26 of 30 and 14 of 20 | quad 28 and 20, slice 30 and 20 (CI run at `1d9aa90`; slice-17's whole run, before the last two slice tests, caught 29 and 19) | sign-off |
-| memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on the slice's netlists; the quad's netlists not run at this commit | bench run `bist`, sign-off gate-level bench |
+| memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on the routed netlists of both levels | bench run `bist`, sign-off gate-level bench (top-28, slice-18) |
 
 ## Closed and open
 
@@ -79,7 +88,8 @@ budgets are derived from flat timing (specification, Slice port budgets). Releas
 (`966ea2f`) passed every sign-off check and own script from a clean checkout,
 the release bars included. Since then, the three RTL repairs with a test of
 each, the power virus at the memory port's rate with its power window, and the
-cases that the interface and integration notes left open are closed.
+cases that the interface and integration notes left open are closed. The slice's IR share under that virus is met by the slice grid of this
+commit (slice-18: 0.351% / 0.348% against 0.6%), on the slice alone.
 
 RTL freeze: the RTL of commit `096973b` was frozen. The memory port stage
 (`dc82c5a`), the bandwidth unit's return to per-class charging (`0dcc269`)
@@ -88,12 +98,22 @@ its reason in its commit message; the RTL of `c1a2237` is the frozen RTL now.
 
 Open:
 
-- The slice's static IR drop under the virus is 0.610% on VSS against its
-  0.6% share (slice-17), and stands in `signoff/pending`. The power is now
-  averaged over virus traffic alone with the memory port at its full rate
-  (57.1 mW). The peak is the register clock's leaf buffer beside the tag
-  SRAMs' clock pins, as in slice-16 (0.503%), and the grid was not changed.
-- The quad is not signed off at this commit. Its layout, run top-28, was in detailed routing when these records were written; its global route stage read -27.9 ps of setup at SS on `req3_ready` (runs/repairs.rst). Flat timing, the quad's scan shift, SLVT share, IR phases and the reset check on its netlist were not run on the repaired design.
+- The quad is not signed off. Top-28 (with slice-17) fails the clock checks:
+  port skew on `clk` 92.4 ps at SS against 50 ps at the core reset
+  synchronizer's output flop, and clock slew 71.5 ps at TT against 60 ps on
+  the 9 pins of its leaf. The tree stage split that leaf and left its buffer
+  56 um from the 9 sinks that it kept (runs/repairs.rst). The synchronizer's
+  output drives the `reqN_ready` gates since top-26, so it is a port register.
+  The tree stage was not changed.
+- Flat timing misses functional setup at SS by 20.32 ps on one path,
+  `generation[4]` into slice 0's `head_current` (top-28 with slice-17). The
+  generation registers hang on the same south arm behind the trunk's wire
+  buffers; the slice's view reads the path as passing, and sign-off passes it.
+- The slice of this commit (slice-18, new grid) is signed off at its level
+  alone; the quad has not been laid out on it, so the quad's figures above are
+  of slice-17, whose IR drop on VSS (0.610%) missed the slice's 0.6% share.
+  Slice-18's sign-off ran in a second checkout with no lock to compare, so its
+  `lock` check read N/A.
 - Requirement 1 is missed for requests that change no tag state: every WRITE
   and INVAL takes two slots, as does a FILL that chooses its way again
   (specification, Throughput and latency).
@@ -113,6 +133,10 @@ Open:
 - The ECO of both levels swaps threshold-voltage flavours only; a trial with
   buffers and an incremental route on the top's routed database stopped with
   DRT-1231 (runs/closure.rst).
+- `make ci` does not run the `crossings` check, so the stale crossing entry
+  for the miss payload's generation bits (bits 16 to 31, constant before the
+  repair) was first seen by top-28's whole sign-off run; the entry is mended
+  and `--only crossings` passes on top-28.
 
 Known weaknesses:
 
