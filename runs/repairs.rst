@@ -178,8 +178,12 @@ sinks (the core reset synchronizer and seven arbiter flops, centroid at
 buffers of the trunk (``wire7198``, ``wire7197``). The synchronizer's output
 now drives the ``reqN_ready`` gates, so it is a port register and its late
 clock is judged against the mean. No other leaf buffer stands more than 21 um
-from the centroid of its sinks. Not mended in this layout: a mend moves the
-buffer to its sinks when the leaf is split, and needs a new tree.
+from the centroid of its sinks. The tree stage now moves a split leaf's
+buffer to the centre of the sinks that it keeps. That stage alone, run on
+top-28's placement with six threads (a trial, not a layout: the flow pins
+eight), split the same seven leaves and left leaf 28's buffer 8.2 um from its
+9 sinks; no leaf buffer of that tree stands more than 21 um from its sinks.
+The quad has not been laid out with it.
 
 The crossing entry listed the miss payload bits 16 to 31 as constants inside
 each slice. Since the repair they carry the reset generation from the top's
@@ -223,7 +227,9 @@ slice-18, and the east hot spot was gone. Slice-18 ran the whole slice flow
 in a second checkout with the change (eight threads; detailed routing 0
 violations), and its ``signoff run -j 6 --record`` gave 26 checks passing
 and one item failing: the pending IR row, since nothing fails under it any
-more. That checkout had no lock to compare, so ``lock`` read N/A there::
+more. That checkout had no lock to compare, so ``lock`` read N/A in that run;
+a later ``--only lock`` run on the same checkout, with the lock in reach,
+passed (2 of 2)::
 
   IR                  VDD 0.351% at clkbuf_leaf_12_clk_regs_macro, VSS 0.348% at the PLRU macro (limit 0.6%)
   setup SS / TT / FF  +10.7 / +133.9 / +199.6 ps

@@ -262,6 +262,21 @@ foreach net [$block getNets] {
   }
   $sibling setLocation $cx $cy
   $sibling setPlacementStatus PLACED
+  # The buffer moves to the centre of the sinks that it keeps. In run top-28 the buffer of the
+  # south arm's leaf 28 stood between its two groups and stayed 56 um from the 9 sinks that it
+  # kept, among them the core reset synchronizer, whose output drives the reqN_ready gates: their
+  # clock slew read 71.5 ps at TT and the synchronizer 92.4 ps after the port registers' mean.
+  foreach kept $groups {
+    if {$kept ne $group} {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $kept {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      $driver setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
+    }
+  }
   incr split_leaves
   puts [format "wide leaf %s: %d sinks over %.1f x %.1f um, %d moved to %s" [$net getName] [llength $sinks] \
     [ord::dbu_to_microns $span_x] [ord::dbu_to_microns $span_y] [llength $group] [$sibling getName]]

@@ -22,7 +22,7 @@ clock checks, and flat timing misses setup by 20.3 ps on one path. The slice
 grid of this commit adds one strap pair in each tag SRAM column; the slice
 built with it (slice-18) passes every sign-off check that ran (its one
 failing item asked for the pending IR row to go, which this commit does, and
-`lock` was not compared), its IR drop down from 0.610% to 0.351%, but the quad has not been laid out on it. Release 1.0 and
+`lock` was compared in a run of its own), its IR drop down from 0.610% to 0.351%, but the quad has not been laid out on it. Release 1.0 and
 its clean-checkout run are recorded in runs/release.rst. No clean-checkout
 `make signoff` has been run at this commit.
 
@@ -104,7 +104,9 @@ Open:
   the 9 pins of its leaf. The tree stage split that leaf and left its buffer
   56 um from the 9 sinks that it kept (runs/repairs.rst). The synchronizer's
   output drives the `reqN_ready` gates since top-26, so it is a port register.
-  The tree stage was not changed.
+  The tree stage of this commit moves a split leaf's buffer to the sinks that
+  it keeps; run alone on top-28's placement as a trial, it left that buffer
+  8.2 um from them (runs/repairs.rst). The quad has not been laid out with it.
 - Flat timing misses functional setup at SS by 20.32 ps on one path,
   `generation[4]` into slice 0's `head_current` (top-28 with slice-17). The
   generation registers hang on the same south arm behind the trunk's wire
@@ -113,7 +115,8 @@ Open:
   alone; the quad has not been laid out on it, so the quad's figures above are
   of slice-17, whose IR drop on VSS (0.610%) missed the slice's 0.6% share.
   Slice-18's sign-off ran in a second checkout with no lock to compare, so its
-  `lock` check read N/A.
+  `lock` check read N/A there; a later `--only lock` run on that checkout
+  passed.
 - Requirement 1 is missed for requests that change no tag state: every WRITE
   and INVAL takes two slots, as does a FILL that chooses its way again
   (specification, Throughput and latency).
