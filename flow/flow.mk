@@ -13,12 +13,13 @@ slice_settings := $(slice_flow)/settings.tcl
 slice_tools := $(shell yosys -V 2>/dev/null | head -n 1) $(shell openroad -version 2>/dev/null | head -n 1)
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
-# so a stage reruns on a change of content and never on a new date alone.
+# so a stage reruns on a change of content and never on a new date alone. Files inside the
+# project are named relative to it, so that the stamps of one checkout hold for another.
 # $(1) stamp name, $(2) input files, $(3) settings text
 define slice_stamp
 $(slice_stamps)/$(1).hash: $(2) slice-always
 	@mkdir -p $(slice_stamps)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@{ cd $(slice_project) && sha256sum $(patsubst $(slice_project)/%,%,$(2)); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 

@@ -14,12 +14,13 @@ handoff_slice_views = $(handoff_slice_build)/views
 handoff_slice_libs = $(foreach corner,$(handoff_corners),$(handoff_slice_views)/slc_slice_$(corner).lib)
 handoff_common = $(handoff_flow)/settings.tcl $(wildcard $(handoff_project)/constraints/*.sdc) /opt/signoff/sdc.tcl
 
-# A stamp holds the hash of a step's inputs and is rewritten only when that hash changes.
+# A stamp holds the hash of a step's inputs and is rewritten only when that hash changes. Files
+# inside the project are named relative to it, so that the stamps of one checkout hold for another.
 # $(1) stamp name, $(2) input files
 define handoff_stamp
 $(handoff_stamps)/$(1).hash: $(2) handoff-always
 	@mkdir -p $(handoff_stamps)
-	@{ sha256sum $(2); echo '$(handoff_tools)'; } | sha256sum > $$@.new
+	@{ cd $(handoff_project) && sha256sum $(patsubst $(handoff_project)/%,%,$(2)); echo '$(handoff_tools)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "handoff $(1): inputs changed"; fi
 endef
 

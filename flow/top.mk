@@ -17,12 +17,13 @@ top_tools := $(shell yosys -V 2>/dev/null | head -n 1) $(shell openroad -version
 # the slice's layout, and its timing views carry the routed clock tree's insertion delay.
 top_env = TOP_BUILD=$(top_build) SLICE_VIEWS=$(top_slice_views) TOP_SDC=$(top_sdc)
 
-# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes.
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes. Files
+# inside the project are named relative to it, so that the stamps of one checkout hold for another.
 # $(1) stamp name, $(2) input files
 define top_stamp
 $(top_stamps)/$(1).hash: $(2) top-always
 	@mkdir -p $(top_stamps)
-	@{ sha256sum $(2); echo '$(top_tools)'; } | sha256sum > $$@.new
+	@{ cd $(top_project) && sha256sum $(patsubst $(top_project)/%,%,$(2)); echo '$(top_tools)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top $(1): inputs changed"; fi
 endef
 
@@ -43,7 +44,7 @@ top-always:
 top_early_inputs = $(top_slice_build)/3_place.odb $(top_project)/constraints/slc_slice.sdc $(top_flow)/abstract.tcl
 $(top_early_views)/inputs.hash: $(top_early_inputs) top-always
 	@mkdir -p $(top_early_views)
-	@{ sha256sum $(top_early_inputs); echo '$(top_tools)'; } | sha256sum > $@.new
+	@{ cd $(top_project) && sha256sum $(patsubst $(top_project)/%,%,$(top_early_inputs)); echo '$(top_tools)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top early views: inputs changed"; fi
 $(top_early_views)/slc_slice.lef $(top_early_views)/slc_slice_slow.lib &: $(top_early_views)/inputs.hash
 	@mkdir -p $(top_logs)
