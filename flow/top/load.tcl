@@ -22,7 +22,40 @@ proc read_constraints {} {
   if {[regexp {WARNING} $messages]} {
     utl::error FLW 901 "reading $::env(TOP_SDC) gave warnings"
   }
+  if {![info exists ::plain_constraints]} {
+    slice_setup_allowance
+  }
   source $::platform/setRC.tcl
+}
+
+# The slice's view holds its port checks as constants, taken without the 5% derates that flat
+# timing puts on the slice's own data and clock paths. In run top-28 flat timing read setup into
+# slice 0's cfg_generation[4] 27.5 ps worse than the view did (-20.3 against +7.2 ps at SS): 5% of
+# the 350 ps of data and of the 228 ps of clock inside the slice. The flow's setup checks into a
+# slice therefore take a further 10% of the slice's largest insertion delay (slow view) as
+# uncertainty at the slice's clock pin. Sign-off reads the constraints alone.
+proc slice_setup_allowance {} {
+  set sdc [open $::env(TOP_SDC)]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text -> base]} {
+    utl::error FLW 914 "no setup uncertainty in $::env(TOP_SDC)"
+  }
+  set view [open $::env(SLICE_VIEWS)/slc_slice_slow.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+    utl::error FLW 915 "no max_clock_tree_path in the slice's slow view"
+  }
+  set pins {}
+  foreach cell [get_cells -quiet -filter "ref_name == slc_slice" *] {
+    lappend pins [get_full_name $cell]/clk
+  }
+  if {[llength $pins] != 4} {
+    utl::error FLW 916 "[llength $pins] slice clock pins in place of 4"
+  }
+  set ::slice_setup_uncertainty [expr {$base + 0.10 * $insertion}]
+  set_clock_uncertainty -setup $::slice_setup_uncertainty [get_pins $pins]
 }
 
 # Routed slew at the far loads of long nets came out up to 60 ps above the estimate, and the limit

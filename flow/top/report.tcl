@@ -4,6 +4,7 @@ read_db $build/3_place.odb
 # The placement target holds in the functional mode, where scan_en and
 # test_mode are 0.
 set ::env(SIGNOFF_MODE) func
+set ::plain_constraints 1
 read_constraints
 estimate_parasitics -placement
 set reports $build/reports
