@@ -169,12 +169,6 @@ detailed_placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 35 -balance_levels
 
-# The strips make the tree long and thin. Its wires of 200 um and more were 117 to 138 ps of the
-# routed insertion delay at every corner, while the register clock's buffers scaled with the
-# corner, so the two trees met at SS and missed hold by 93 ps at FF. Repeaters every 80 um keep
-# the tree's delay in its cells.
-repair_clock_nets -max_wire_length 80
-
 # Wide leaves. In run top-22 the tree builder hung 16 registers of the south strip, spread over
 # 100 um, on one leaf (clkbuf_leaf_23 of the south arm), despite its 35 um cluster diameter, and
 # the far pins read 71.3 ps of clock slew at TT against 60 ps after the ECO had swapped the leaf's
@@ -197,7 +191,10 @@ foreach net [$block getNets] {
   if {[$driver findITerm A] eq "NULL"} {
     continue
   }
-  # only a last level: register and clock gate clock pins, besides the tree builder's dummy loads
+  # only a last level: register and clock gate clock pins, besides the tree builder's dummy loads.
+  # This runs before the repeaters below: in run top-29 a repeater on the south arm's leaf 29 hid
+  # its 137 um span (the core reset synchronizer and arbiter flops at x = 230 um, eight generation
+  # registers at 359 um), and its buffer stayed 40 um from the synchronizer.
   set sinks {}
   set last_level 1
   foreach iterm [$net getITerms] {
@@ -282,6 +279,12 @@ foreach net [$block getNets] {
     [ord::dbu_to_microns $span_x] [ord::dbu_to_microns $span_y] [llength $group] [$sibling getName]]
 }
 puts "wide leaves split: $split_leaves"
+
+# The strips make the tree long and thin. Its wires of 200 um and more were 117 to 138 ps of the
+# routed insertion delay at every corner, while the register clock's buffers scaled with the
+# corner, so the two trees met at SS and missed hold by 93 ps at FF. Repeaters every 80 um keep
+# the tree's delay in its cells.
+repair_clock_nets -max_wire_length 80
 
 # Each SRAM clock pin joins the nearest leaf net of the register tree that the tree builder made
 # from its own clock net, never a net behind a clock gate.
