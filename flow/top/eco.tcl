@@ -6,20 +6,20 @@ source [file dirname [info script]]/../common/setup_swap.tcl
 
 # Hold and setup ECO by threshold-voltage swaps, which need no routing. The earlier ECO with
 # buffers and an incremental detailed route stopped with DRT-1231 on this block.
-read_db $build/5_2_droute.odb
+read_db $build/5_2_rebalance.odb
 
 # RCX rewrites the wires that it extracts, so the extraction runs in a session of its own.
-set script $build/5_2_droute_extract.tcl
+set script $build/5_2_rebalance_extract.tcl
 set out [open $script w]
-puts $out "read_db $build/5_2_droute.odb"
+puts $out "read_db $build/5_2_rebalance.odb"
 puts $out "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
-puts $out "write_spef $build/5_2_droute.spef"
+puts $out "write_spef $build/5_2_rebalance.spef"
 close $out
 exec openroad -no_init -threads 1 -exit $script >@ stdout 2>@ stderr
 # at_mean_arrival picks its register on the arrivals at the time the constraints are read, so the
 # parasitics come first, as in sign-off.
-read_spef -corner slow $build/5_2_droute.spef
-read_spef -corner fast $build/5_2_droute.spef
+read_spef -corner slow $build/5_2_rebalance.spef
+read_spef -corner fast $build/5_2_rebalance.spef
 
 set ::clock_tree_built 1
 read_constraints
