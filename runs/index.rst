@@ -485,14 +485,24 @@ count of violations left.
      - 30,285
    * - slice-18
      - slice
-     - slice-17's flow with one more M5 strap pair inside each tag SRAM column, second checkout; sign-off: IR 0.351% / 0.348%, every check passes but the pending row that it retires
+     - slice-17's flow with one more M5 strap pair inside each tag SRAM column, second checkout; sign-off: IR 0.351% / 0.348%, every check passes but the pending row that it retires; taken into the working checkout, sign-off there: SIGNOFF PASS (28 checks)
      - +10.7 (sign-off, SS)
      - 0
      - +24.8 (sign-off, SS); +9.1 (FF)
      - 0
      - 0
      - 4,193.2
-     - 
+     - 30,920
+   * - top-29
+     - top
+     - on slice-18; setup into a slice with 29.7 ps more uncertainty in the flow, wide leaves split before the clock repeaters; global-route parasitics read the east arm 112 to 130 ps after the others, extraction 122 ps before the west arm; ECO stopped; rebalance stage on its routed database: 20 delay buffers out, arms 653.4 / 672.0 / 660.6 ps on extraction, 0 violations after the incremental route; not yet signed off
+     - -123.0 (ECO's reading, stopped); -22.9 at the tree stage, -103.9 at global route (flow uncertainty)
+     -
+     -
+     - 0
+     - 0
+     -
+     -
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
@@ -500,8 +510,8 @@ Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 the top grid study and the ECO trials), `release.rst`_ (release runs,
 slice-14 and top-21), `hierarchy.rst`_ (slice-15, slice-16, top-22 and
 top-23: the slice's port budgets from flat timing, and the register clock
-on extracted parasitics) and `repairs.rst`_ (slice-17, slice-18 and top-24 to top-28:
-the RTL repairs of release 1.0 and the slice grid).
+on extracted parasitics) and `repairs.rst`_ (slice-17, slice-18 and top-24 to top-29:
+the RTL repairs of release 1.0, the slice grid and the rebalance stage).
 
 .. _release.rst: release.rst
 .. _hierarchy.rst: hierarchy.rst

@@ -241,3 +241,91 @@ passed (2 of 2)::
 The pending row is removed with the change. The quad was not laid out on
 slice-18: a new slice view rebuilds the top from synthesis, and the quad
 figures above are of top-28 on slice-17.
+
+Slice-18 in the working checkout, top-29 and the rebalance stage
+-----------------------------------------------------------------
+
+The flow's stamps hashed each input file with its absolute path, so slice-18,
+built in a second checkout, counted as out of date in the working one. The
+stamps now name project files relative to the project. Slice-18's build
+folder was taken into the working checkout, its stamps written again by the
+stamp rules alone (same inputs: the slice's flow and RTL are unchanged since
+``99dc061``), and ``make slice-gds slice-views`` then ran no stage.
+
+Slice-18, ``signoff run -j 6 signoff/slc_slice.toml --record`` in the working
+checkout: SIGNOFF PASS, 28 checks pass, ``lock`` among them (2 of 2); N/A:
+frozen, antenna, rebuilt, levels, faults, record. Its figures equal those of
+the second checkout's run above (``runs/signoff.csv`` unchanged).
+
+Top-29 is the quad on slice-18 with three flow changes:
+
+- Setup into a slice. Flat timing of top-28 read ``generation[4]`` into slice
+  0's ``head_current`` at -20.3 ps, where the top's timing on the slice's view
+  read +7.2 ps at ``u_slice0/cfg_generation[4]`` (development session on
+  top-28's sign-off database, SS). The difference (27.5 ps) is the 5% derate
+  on the slice's own 350 ps of data and 228 ps of clock, which the view's
+  constants leave out. The flow's setup checks into a slice now take a further
+  10% of the slice's largest insertion delay (29.7 ps with slice-18's view) as
+  clock uncertainty at the slice's clock pin (``flow/top/load.tcl``);
+  sign-off and the placement report read the constraints alone.
+- Wide leaves. A first start of top-29 showed the south arm's leaf 29
+  spanning 137 um (the core reset synchronizer and arbiter flops at
+  x = 230 um, eight generation registers at 359 um) with its buffer 40 um
+  from the synchronizer, whose clock read 863 ps at SS on placement
+  parasitics. A repeater of ``repair_clock_nets`` on the leaf net had made the
+  split skip it. The split now runs before the repeaters (six leaves split,
+  leaf 29 among them; no leaf buffer more than 25.4 um, Manhattan, from the
+  centre of its register pins on the tree database). That start was stopped
+  and top-29 ran from the tree stage again.
+- Timings of top-29 at eight threads: tree stage 885 s, global route 1,424 s,
+  detailed route 5,251 s (0 violations).
+
+The global route stage balanced the core clock's arms on global-route
+parasitics, which read them at 683.2 (west), 700.9 (south) and 812.8 ps
+(east), so it put 6 delay buffers ahead of the west arm, 5 ahead of the south
+arm, 7 ahead of the slices' trunk and 7 ahead of the register clock. On
+extracted parasitics of the routed database (development session, SS) the
+register means were::
+
+  arm or group        extraction   placement estimate on the routed database
+  clk west arm        810.7 ps     778.9 ps
+  clk south arm       774.6 ps     768.0 ps
+  clk east arm        688.3 ps     765.1 ps
+  reg_clk             814.5 ps     814.8 ps
+  slice clock pins    562.0 to 582.8 ps
+
+The east arm, at the end of a trunk of about 400 um, stood 122 ps before the
+west arm. The ECO then swapped cells for setup at -187.1 ps on
+``mem_ready`` into the memory port stage's payload registers (reference
+register at 765.8 ps, capture at 593.3 ps through the east arm) and at
+-120.9 ps from the register clock into the bucket counters of class 2. It was
+stopped with 75 endpoints still under its aim, the worst at -123.0 ps, and
+top-29 was not signed off.
+
+Change (``flow/top/rebalance.tcl``, a stage between detailed routing and the
+ECO): on extracted parasitics, delay buffers come out of the chains ahead of
+the roots, nearest the root first, until each arm stands no more than 12 ps
+before the latest arm that remains, the register clock 6 ps after it and the
+slices' flops 40 ps after it. Each chain stands at its root, so only the nets
+at the removed buffers are routed again, by an incremental global and
+detailed route. On top-29's routed database (trial in a build folder of its
+own, eight threads)::
+
+  west      810.7 ps, 6 of 6 delay buffers out, 646.8 ps expected
+  south     774.6 ps, 4 of 7 out, 668.8 ps expected
+  east      688.3 ps, 1 of 1 out, 657.7 ps expected
+  register  814.5 ps, 5 of 23 out, 681.9 ps expected
+  slices    825.6 ps (flops), 4 of 9 out, 718.7 ps expected
+
+The incremental detailed route routed the design again in its first
+iteration (18 min 26 s, 264 violations), took 247 after the second and 0
+after the fourth (51 min 46 s in all). On the stage's own extraction::
+
+  west 653.4 ps, south 672.0 ps, east 660.6 ps (arms within 18.6 ps)
+  register clock 684.8 ps, slices' flops 721.6 ps
+  worst hold +4.8 ps at SS (flow mode, the stage's one corner)
+
+The stage's database was then taken into the working build folder, its stamp
+written by the stamp rule alone (same script and inputs), and the ECO and the
+rest of top-29 resumed from it; at this commit the quad has not reached GDS or
+sign-off through it.

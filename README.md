@@ -13,25 +13,29 @@ access port), with 26 SRAM macros in all.
 The design of this commit repairs three faults of release 1.0 (`966ea2f`):
 the reset generation in memory IDs could come back while FILLs that carried it
 were still out, epoch ends 257 or 258 cycles apart were lost, and a BIST start
-took effect only on the TCK edge that leaves Update-DR. Both levels were laid
-out again from synthesis (runs slice-17 and top-28, runs/repairs.rst), with
-`make` in the working checkout, the quad at commit `496418d`. The quad
-(top-28 with slice-17) gives SIGNOFF FAIL: setup, hold, IR, power, DRC, LVS
-and the bench pass, but the core reset synchronizer's clock leaf fails the
-clock checks, and flat timing misses setup by 20.3 ps on one path. The slice
-grid of this commit adds one strap pair in each tag SRAM column; the slice
-built with it (slice-18) passes every sign-off check that ran (its one
-failing item asked for the pending IR row to go, which this commit does, and
-`lock` was compared in a run of its own), its IR drop down from 0.610% to 0.351%, but the quad has not been laid out on it. Release 1.0 and
-its clean-checkout run are recorded in runs/release.rst. No clean-checkout
-`make signoff` has been run at this commit.
+took effect only on the TCK edge that leaves Update-DR. The slice of this
+commit (run slice-18, with one more strap pair in each tag SRAM column) gives
+SIGNOFF PASS at its level in the working checkout (28 checks). The quad is
+not signed off at this commit. Its last sign-off, top-28 on the previous
+slice (slice-17) at commit `496418d`, gave SIGNOFF FAIL on the core reset
+synchronizer's clock leaf, with flat timing 20.3 ps short on one path. Top-29,
+the quad on slice-18 with the flow mends for both, was routed (0 violations),
+but its clock arms, balanced on global-route parasitics, stood up to 122 ps
+apart once extracted, and its ECO was stopped at -123 ps of setup. The
+rebalance stage of this commit takes delay buffers back out after routing, on
+extracted parasitics; on top-29's routed database it took 20 buffers out
+and left the arms within 18.6 ps of each other, with 0 routing violations
+(runs/repairs.rst), but the quad has not yet gone through it to GDS and
+sign-off.
+Release 1.0 and its clean-checkout run are recorded in runs/release.rst. No
+clean-checkout `make signoff` has been run at this commit.
 
 ## Targets and results
 
-Slice figures come from run slice-18 (the slice flow of this commit, run in a
-second checkout with no lock to compare), from `signoff run --record`, which
-wrote the slice's rows of `runs/signoff.csv`; slice-17's figures, on which the
-quad stands, are in runs/index.rst. Quad figures come from `signoff run
+Slice figures come from run slice-18 (the slice flow of this commit), from
+`signoff run --record` in the working checkout, which wrote the slice's rows
+of `runs/signoff.csv`; slice-17's figures, on which the quad's figures stand,
+are in runs/index.rst. Quad figures come from `signoff run
 --record` on top-28 with slice-17 at commit `496418d`, which wrote the
 quad's rows. Bench, coverage and mutant figures come from the bench runs
 named, and scan, reset-check, SLVT, IR-phase and flat-timing figures from the
@@ -98,25 +102,26 @@ its reason in its commit message; the RTL of `c1a2237` is the frozen RTL now.
 
 Open:
 
-- The quad is not signed off. Top-28 (with slice-17) fails the clock checks:
-  port skew on `clk` 92.4 ps at SS against 50 ps at the core reset
-  synchronizer's output flop, and clock slew 71.5 ps at TT against 60 ps on
-  the 9 pins of its leaf. The tree stage split that leaf and left its buffer
-  56 um from the 9 sinks that it kept (runs/repairs.rst). The synchronizer's
-  output drives the `reqN_ready` gates since top-26, so it is a port register.
-  The tree stage of this commit moves a split leaf's buffer to the sinks that
-  it keeps; run alone on top-28's placement as a trial, it left that buffer
-  8.2 um from them (runs/repairs.rst). The quad has not been laid out with it.
+- The quad is not signed off. Its last sign-off, top-28 (with slice-17),
+  fails the clock checks: port skew on `clk` 92.4 ps at SS against 50 ps at
+  the core reset synchronizer's output flop, and clock slew 71.5 ps at TT
+  against 60 ps on the 9 pins of its leaf, whose buffer the tree stage had
+  left 56 um from the sinks that it kept. The tree stage now moves a split
+  leaf's buffer to the sinks that it keeps, and splits leaves before the
+  clock repeaters go in (top-29 showed a leaf of 137 um that a repeater had
+  hidden); in top-29's tree no leaf buffer stands more than 25.4 um from the
+  centre of its register pins. Neither has reached a sign-off run.
 - Flat timing misses functional setup at SS by 20.32 ps on one path,
   `generation[4]` into slice 0's `head_current` (top-28 with slice-17). The
-  generation registers hang on the same south arm behind the trunk's wire
-  buffers; the slice's view reads the path as passing, and sign-off passes it.
-- The slice of this commit (slice-18, new grid) is signed off at its level
-  alone; the quad has not been laid out on it, so the quad's figures above are
-  of slice-17, whose IR drop on VSS (0.610%) missed the slice's 0.6% share.
-  Slice-18's sign-off ran in a second checkout with no lock to compare, so its
-  `lock` check read N/A there; a later `--only lock` run on that checkout
-  passed.
+  slice's view leaves out the 5% derates on the slice's own data and clock
+  (27.5 ps on that path); the top's flow now aims setup into a slice 29.7 ps
+  past the view's reading. No layout with that aim has been timed flat.
+- Top-29 (slice-18) is routed, but its clock arms, balanced at global route,
+  stood 122 ps apart once extracted (east arm early), and its ECO was stopped
+  at -123 ps of setup. The rebalance stage takes delay buffers out on
+  extracted parasitics after routing (on top-29: arms within 18.6 ps, 0
+  routing violations, runs/repairs.rst); no layout has gone through it to
+  GDS and sign-off.
 - Requirement 1 is missed for requests that change no tag state: every WRITE
   and INVAL takes two slots, as does a FILL that chooses its way again
   (specification, Throughput and latency).
@@ -128,9 +133,11 @@ Open:
   edge and runs about 400 um east to slice 3, and slices 0 to 2 take delay
   buffers to match it.
 - Global-route parasitics read the core clock's arms later than extraction
-  does, so the balancing done at global route is off once routed. The ECO
-  takes it back on extracted parasitics by threshold-voltage swaps (register
-  clock and slice clock buffers).
+  does, by different amounts for each arm (112 to 130 ps more for the east
+  arm in top-29), so the balancing done at global route is off once routed.
+  The rebalance stage takes delay buffers out on extracted parasitics, and
+  the ECO swaps the register clock and slice clock buffers' flavours; neither
+  can add delay where an arm is late.
 - The top's ECO keeps its own copy of the slew swap that the slice's ECO takes
   from `flow/common/slew_swap.tcl`.
 - The ECO of both levels swaps threshold-voltage flavours only; a trial with
