@@ -329,3 +329,20 @@ The stage's database was then taken into the working build folder, its stamp
 written by the stamp rule alone (same script and inputs), and the ECO and the
 rest of top-29 resumed from it; at this commit the quad has not reached GDS or
 sign-off through it.
+
+The ECO on the rebalanced database began at hold +7.8 ps and setup into the
+slices +9.9 to +80.8 ps (flow uncertainty). Two path groups stayed far
+short at SS, read in a development session on the stage's database and
+extraction before any swap (constraints alone)::
+
+  mem_ready into u_memory_port/mem_payload[36]   -112.5 ps
+    reference register 666.9 ps, capture 568.9 ps (memory port head clock gate)
+    four hold buffers on mem_ready: hold9485, hold9487, hold7528, hold9486, 197 ps
+  throttle_rate[24] (reg_clk) into u_bandwidth/g_class[2].tokens[11]   -131.7 ps
+    five hold buffers after the register, 168 ps
+
+The hold buffers came from the tree and global route stages' hold repairs,
+which saw the clocks as balanced then. The ECO's swaps took the bucket path
+to +13.1 ps, but left the memory port's payload registers about 44 ps short
+at the time of this record, with its run going on. The quad of top-29 has
+therefore not been signed off.
