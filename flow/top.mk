@@ -90,7 +90,9 @@ $(eval $(call top_stage,groute,$(top_build)/4_cts.odb,$(top_build)/5_1_groute.od
 $(eval $(call top_stage,droute,$(top_build)/5_1_groute.odb,$(top_build)/5_2_droute.odb,))
 # the clock tree balanced again on extracted parasitics, with an incremental route
 $(eval $(call top_stage,rebalance,$(top_build)/5_2_droute.odb,$(top_build)/5_2_rebalance.odb,$(top_sdc) $(top_slice_lib)))
-$(eval $(call top_stage,eco,$(top_build)/5_2_rebalance.odb,$(top_build)/5_3_eco.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_common)/hold_swap.tcl $(top_common)/setup_swap.tcl $(top_slice_lib)))
+# hold buffers of the earlier stages taken out of long paths, on extracted parasitics
+$(eval $(call top_stage,unhold,$(top_build)/5_2_rebalance.odb,$(top_build)/5_2_unhold.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_slice_lib)))
+$(eval $(call top_stage,eco,$(top_build)/5_2_unhold.odb,$(top_build)/5_3_eco.odb,$(top_sdc) $(top_flow)/corners.tcl $(top_common)/hold_swap.tcl $(top_common)/setup_swap.tcl $(top_slice_lib)))
 $(eval $(call top_stage,eco_corners,$(top_build)/5_3_eco.odb,$(top_build)/5_4_eco_corners.odb,$(top_sdc) $(top_project)/constraints/slc_quad_func.sdc $(top_flow)/corner_session.tcl $(top_common)/setup_swap.tcl $(top_slice_lib)))
 $(eval $(call top_stage,final,$(top_build)/5_4_eco_corners.odb,$(top_build)/final.odb,))
 
@@ -123,7 +125,7 @@ $(top_build)/bumps.toml: $(top_stamps)/bumps.hash
 	openroad -python -exit $(top_flow)/bumps.py $(top_build)/2_5_pdn.odb $@
 
 .PHONY: top-early-views top-synth top-floorplan top-macros top-pins top-taps top-pdn top-scan top-place top-report \
-  top-image top-bumps top-cts top-groute top-droute top-rebalance top-eco top-eco-corners top-final top-gds top-chains
+  top-image top-bumps top-cts top-groute top-droute top-rebalance top-unhold top-eco top-eco-corners top-final top-gds top-chains
 top-early-views: $(top_early_views)/slc_slice.lef $(top_early_views)/slc_slice_slow.lib
 top-synth: $(top_synthesized)
 top-floorplan: $(top_build)/2_1_floorplan.odb
@@ -137,6 +139,7 @@ top-cts: $(top_build)/4_cts.odb
 top-groute: $(top_build)/5_1_groute.odb
 top-droute: $(top_build)/5_2_droute.odb
 top-rebalance: $(top_build)/5_2_rebalance.odb
+top-unhold: $(top_build)/5_2_unhold.odb
 top-eco: $(top_build)/5_3_eco.odb
 top-eco-corners: $(top_build)/5_4_eco_corners.odb
 top-final: $(top_build)/final.odb

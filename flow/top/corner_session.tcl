@@ -28,7 +28,7 @@ read_db $::env(ECO_DB)
 # The parasitics come before the constraints, whose port budgets follow the register that
 # at_mean_arrival picks on the arrivals at the time they are read. The swaps of this stage and of
 # eco.tcl change no wire, so the parasitics that eco.tcl extracted still hold.
-read_spef -corner $corner $build/5_2_rebalance.spef
+read_spef -corner $corner $build/5_2_unhold.spef
 set ::clock_tree_built 1
 read_constraints
 if {$::env(SIGNOFF_MODE) eq "func"} {

@@ -4,22 +4,35 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../common/hold_swap.tcl
 source [file dirname [info script]]/../common/setup_swap.tcl
 
+# hold_through of the swap script keeps the first path group's path only. A cell of the top can
+# reach both clocks' groups (the throttle rates' paths from the register clock into the core
+# clock's bucket counters, and the register clock's own shift paths), so here hold through a cell
+# is the worst over the groups. The slice's flow keeps the script as it stands.
+proc hold_through {inst} {
+  set outputs [get_pins -of_objects $inst -filter "direction == output"]
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -corner fast -through $outputs -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 # Hold and setup ECO by threshold-voltage swaps, which need no routing. The earlier ECO with
 # buffers and an incremental detailed route stopped with DRT-1231 on this block.
-read_db $build/5_2_rebalance.odb
+read_db $build/5_2_unhold.odb
 
 # RCX rewrites the wires that it extracts, so the extraction runs in a session of its own.
-set script $build/5_2_rebalance_extract.tcl
+set script $build/5_2_unhold_extract.tcl
 set out [open $script w]
-puts $out "read_db $build/5_2_rebalance.odb"
+puts $out "read_db $build/5_2_unhold.odb"
 puts $out "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
-puts $out "write_spef $build/5_2_rebalance.spef"
+puts $out "write_spef $build/5_2_unhold.spef"
 close $out
 exec openroad -no_init -threads 1 -exit $script >@ stdout 2>@ stderr
 # at_mean_arrival picks its register on the arrivals at the time the constraints are read, so the
 # parasitics come first, as in sign-off.
-read_spef -corner slow $build/5_2_rebalance.spef
-read_spef -corner fast $build/5_2_rebalance.spef
+read_spef -corner slow $build/5_2_unhold.spef
+read_spef -corner fast $build/5_2_unhold.spef
 
 set ::clock_tree_built 1
 read_constraints
