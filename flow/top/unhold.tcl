@@ -189,6 +189,96 @@ proc output_loads {inst} {
   return [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"]
 }
 
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# Port registers of the core clock that stand late. Sign-off holds the registers on port paths
+# within 50 ps of their mean at each corner. In run top-28 the core reset synchronizer's output
+# flop stood 92.4 ps after the mean at SS, on a leaf at the end of the south arm's 160 um run of
+# repeaters. In top-29, after the rebalance stage, that leaf's registers read 712 to 720 ps at SS
+# against a mean of 659.4 ps for the 137 port registers, and the flop, which also launches
+# mem_valid, left that output -16.2 ps of setup. A port register more than 30 ps after the mean
+# moves its clock pin to the net ahead of its leaf buffer, when that leaves it no more than 30 ps
+# before the mean and hold through the register stays at CLOCK_HOLD_KEEP or more. The port
+# registers are those of sign-off's count: the endpoints of paths from the inputs (the reset
+# inputs among them) and the startpoints of every path to an output, scan ports aside.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^scan_|^test_mode$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs [lmap port [all_outputs] {expr {[string match scan_out* [get_full_name $port]] ? [continue] : $port}}]
+set port_pins {}
+foreach end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $end endpoint]
+}
+# every register that reaches an output, not the worst few paths to each (the tree stage's four
+# missed the synchronizer's output flop)
+foreach end [find_timing_paths -to $data_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1000 \
+               -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $end startpoint]
+}
+set port_pins [lmap pin $port_pins {expr {[get_property $pin is_port] ? [continue] : $pin}}]
+set port_registers {}
+foreach pin $port_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_full_name $clock}]
+  if {"clk" in $clocks} {
+    dict set port_registers [$inst getName] $inst
+  }
+}
+# In top-29 the synchronizer's output flop, moved, left 4.7 ps of hold on its shift path into the
+# arbiter's first scan flop through two LVT buffers, which the ECO's hold swaps can slow.
+set clock_hold_keep 0.0
+set port_mean [mean_arrival [dict values $port_registers]]
+puts [format "%d port registers of clk, mean clock arrival %.1f ps at SS" [dict size $port_registers] $port_mean]
+set clock_moves 0
+dict for {name inst} $port_registers {
+  set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  if {$arrival - $port_mean <= 30.0} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    puts [format "%s: %+.1f ps from the mean, its clock driver %s is no buffer" $name [expr {$arrival - $port_mean}] [$leaf getName]]
+    continue
+  }
+  set ahead [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
+  if {$ahead - $port_mean < -30.0} {
+    puts [format "%s: %+.1f ps from the mean, %+.1f ps ahead of %s" $name [expr {$arrival - $port_mean}] \
+            [expr {$ahead - $port_mean}] [$leaf getName]]
+    continue
+  }
+  set leaf_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm A] getNet]
+  foreach net [list [[$leaf findITerm A] getNet] $leaf_net] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set hold [hold_through_pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+  if {$hold < $clock_hold_keep} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    puts [format "%s: %+.1f ps from the mean, stays on %s: hold %.1f ps ahead of it" $name \
+            [expr {$arrival - $port_mean}] [$leaf getName] $hold]
+    continue
+  }
+  incr clock_moves
+  puts [format "%s: clock pin moved ahead of %s, %.1f to %.1f ps at SS (mean %.1f ps), hold %.1f ps" $name \
+          [$leaf getName] $arrival [get_property [get_pins $name/CLK] arrival_max_rise] $port_mean $hold]
+}
+puts "port register clock pins moved: $clock_moves"
+
 # The endpoints under the aim, worst first, with the hold buffers of each worst path, in the
 # functional mode. Path objects do not outlive the next path search, so the list keeps pins,
 # names and numbers only. A change can hand an endpoint to another path through other buffers, so
@@ -209,12 +299,8 @@ proc setup_list {setup_aim} {
 # HOLD_KEEP. It stays out only if, measured after the change, hold through its former loads keeps
 # HOLD_KEEP at both corners and setup through them to the endpoint gains at least half the
 # buffer's delay: a weak driver ahead of it that takes on its loads can lose the gain.
-set block [ord::get_db_block]
 set removed {}
 set set_aside {}
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 set moved 0
 for {set pass 1} {$pass <= 6} {incr pass} {
   set ends [setup_list $setup_aim]
