@@ -81,7 +81,8 @@ module slc_quad (
     .rst_n_out(register_rst_n)
   );
 
-  slc_reset_sync u_tap_reset (
+  // IEEE 1149.1 resets the TAP as soon as TRST is low, so this reset asserts without jtag_tck
+  slc_quad_async_reset_sync u_tap_reset (
     .clk(jtag_tck),
     .rst_n_in(jtag_trst_n),
     .test_mode(test_mode),
@@ -513,7 +514,8 @@ module slc_quad (
   slc_quad_bist u_bist (
     .clk(clk),
     .rst_n(core_rst_n),
-    .tap_rst_n(tap_rst_n),
+    .jtag_trst_n(jtag_trst_n),
+    .test_mode(test_mode),
     .start_toggle(start_toggle),
     .bist_start(bist_start),
     .slice_initializing(cfg_initializing),

@@ -2,7 +2,8 @@ module slc_quad_bist (
   input clk,
   input rst_n,
 
-  input tap_rst_n,
+  input jtag_trst_n,
+  input test_mode,
   input start_toggle,
   output bist_start,
 
@@ -22,21 +23,32 @@ module slc_quad_bist (
   output [3:0] slices_in_bist
 );
 
-  // start from the TAP. the TAP reset clears the toggle, so toggle edges are
-  // ignored from that reset until two cycles after its release has crossed
-  wire [1:0] start_sync;
+  // Start from the TAP. The TAP reset clears the toggle at once, and it reaches clk through a
+  // synchronizer of its own that also asserts at once, so the start is closed before the cleared
+  // toggle has passed the start synchronizer. Toggle edges count again two cycles after the
+  // release has crossed.
+  wire tap_released;
 
-  slc_sync #(.WIDTH(2)) u_start_sync (
+  slc_quad_async_reset_sync u_tap_reset (
     .clk(clk),
-    .d({tap_rst_n, start_toggle}),
-    .q(start_sync)
+    .rst_n_in(jtag_trst_n),
+    .test_mode(test_mode),
+    .rst_n_out(tap_released)
+  );
+
+  wire start_synced;
+
+  slc_sync #(.WIDTH(1)) u_start_sync (
+    .clk(clk),
+    .d(start_toggle),
+    .q(start_synced)
   );
 
   logic start_seen;
   logic [1:0] tap_running;
   logic start_pulse;
 
-  wire start_allowed = start_sync[1] && &tap_running;
+  wire start_allowed = tap_released && &tap_running;
 
   // a start that arrives while the slices clear their SRAMs is held until the
   // clear ends. after power-up the core reset can end before the TAP reset has
@@ -45,16 +57,16 @@ module slc_quad_bist (
 
   always_ff @(posedge clk) begin
     if (!rst_n || !initializing || !start_allowed) begin
-      start_seen <= start_sync[0];
+      start_seen <= start_synced;
     end
-    tap_running <= {tap_running[0], start_sync[1]};
+    tap_running <= {tap_running[0], tap_released};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_pulse <= 1'b0;
     end else begin
-      start_pulse <= !initializing && start_allowed && start_sync[0] != start_seen;
+      start_pulse <= !initializing && start_allowed && start_synced != start_seen;
     end
   end
 

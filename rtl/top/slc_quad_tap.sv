@@ -69,7 +69,8 @@ module slc_quad_tap (
   logic [31:0] data_shift;
   logic start;
 
-  always_ff @(posedge jtag_tck) begin
+  // the TAP reset clears every flop at once, whether jtag_tck runs or not
+  always_ff @(posedge jtag_tck or negedge rst_n) begin
     if (!rst_n) begin
       state <= TEST_LOGIC_RESET;
       instruction_shift <= '0;
@@ -103,7 +104,7 @@ module slc_quad_tap (
 
   // instruction and BIST start update on the falling edge in Test-Logic-Reset, Update-IR and
   // Update-DR (IEEE 1149.1), so that they take effect with TCK stopped low in those states
-  always_ff @(negedge jtag_tck) begin
+  always_ff @(negedge jtag_tck or negedge rst_n) begin
     if (!rst_n) begin
       instruction <= IDCODE;
       start <= 1'b0;
@@ -124,7 +125,7 @@ module slc_quad_tap (
   // test data out on the falling edge
   logic tdo;
 
-  always_ff @(negedge jtag_tck) begin
+  always_ff @(negedge jtag_tck or negedge rst_n) begin
     if (!rst_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
