@@ -89,6 +89,9 @@ set_output_delay {*}$register -max 900 $axi_outputs
 set_output_delay {*}$register -min 0 $axi_outputs
 
 # test access port
+# The TAP's flops take the TAP reset on their asynchronous set or clear, from its synchronizer's
+# second stage in the functional mode and from jtag_trst_n in shift mode. Recovery and removal on
+# them are timed against jtag_tck like any other path, the falling-edge flops within half a period.
 set_input_delay {*}$test -max 5000 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay {*}$test -min 0 [get_ports {jtag_tms jtag_tdi}]
 set_output_delay {*}$test -max 5000 [get_ports jtag_tdo]
@@ -129,11 +132,14 @@ if {$shift} {
   # crossing below.
   set_max_delay 10000 -from [get_ports jtag_trst_n] -to [get_clocks clk]
 } else {
-  # Each reset asserts at any time and reaches its logic only through its synchronizer, so the path is
-  # bounded to one core cycle.
+  # Each reset asserts at any time and reaches its logic only through its synchronizers, so the path is
+  # bounded to one core cycle. rst_n and reg_rst_n end on a first stage's data input. jtag_trst_n ends
+  # on the asynchronous clears of both stages of the TAP's synchronizer and of the BIST start's, and
+  # recovery there is held to the same bound.
   set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n jtag_trst_n}]
   if {$mode eq "func"} {
-    # no hold check on the asynchronous resets
+    # No hold or removal check on the asynchronous resets, because their synchronizers take the
+    # release. The TAP's flops keep theirs, since they start at the synchronizer's second stage.
     set_false_path -hold -from [get_ports {rst_n reg_rst_n jtag_trst_n}]
   } else {
     # The flow repairs hold for both modes in one pass, and shift mode times the resets against the

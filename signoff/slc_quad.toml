@@ -100,7 +100,7 @@ modes = ["func", "shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# resets, each through its own two-flop synchronizer; test_mode bypasses them in the test modes
+# resets, each through two-flop synchronizers of its own; test_mode bypasses them in the test modes
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -118,15 +118,15 @@ reason = "the register reset asserts at any time and is released through its own
 [[crossing]]
 scheme = "reset"
 from = ["jtag_trst_n"]
-to = ["u_tap_reset.u_sync.sync_stage1"]
+to = ["u_tap_reset.sync_stage1", "u_bist.u_tap_reset.sync_stage1"]
 modes = ["func"]
-reason = "the TAP reset asserts at any time and is released through its own synchronizer"
+reason = "the TAP reset clears the stages of its two synchronizers at once, with or without their clocks: the TAP's on jtag_tck, whose second stage clears every TAP flop, and the BIST start's on clk; each is released on the second edge of its own clock"
 
 # TAP and BIST handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.start_toggle", "u_tap_reset.u_sync.q", "u_bist.bist_status"]
-reason = "the BIST start is a toggle, and the TAP reset a level, each through the start synchronizer into clk; BIST status is held between runs and sampled through the status synchronizer into jtag_tck"
+from = ["u_tap.start_toggle", "u_bist.bist_status"]
+reason = "the BIST start is a toggle through the start synchronizer into clk, where the TAP reset closes the start before the cleared toggle gets through; BIST status is held between runs and sampled through the status synchronizer into jtag_tck"
 
 # The functional mode's constraints leave the scan inputs untimed, since scan_en holds every scan
 # flop on its functional input there (equiv proves it).
