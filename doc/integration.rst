@@ -113,11 +113,14 @@ Resets
 ------
 
 ``rst_n``, ``reg_rst_n`` and ``jtag_trst_n`` are active low. Each may be
-asserted and released at any time, for at least the width that the interface
-specification gives under Resets. Both edges pass through a two-flop
-synchronizer on the domain's clock, which must therefore run while the reset is
-asserted. In test mode (``test_mode`` high) the synchronizers are bypassed and
-the internal resets follow the pins.
+asserted and released at any time. ``rst_n`` and ``reg_rst_n`` must stay
+asserted for at least the width that the interface specification gives under
+Resets. Both of their edges pass through a two-flop synchronizer on the
+domain's clock, which must therefore run while the reset is asserted.
+``jtag_trst_n`` resets the TAP as soon as it falls, with or without
+``jtag_tck``, and only its release passes a synchronizer (two rising edges of
+``jtag_tck``). In test mode (``test_mode`` high) the synchronizers are bypassed
+and the internal resets follow the pins.
 
 ===============  ==========================================================
 Reset alone      Effect
@@ -134,16 +137,18 @@ Reset alone      Effect
                  defaults and the default masks are sent to the slices.
                  Traffic goes on. No AXI handshake completes during the
                  reset.
-``jtag_trst_n``  The TAP returns to Test-Logic-Reset. A running BIST
-                 finishes and keeps its result.
+``jtag_trst_n``  The TAP is in Test-Logic-Reset from the fall. The reset
+                 starts no BIST, and a running BIST finishes and keeps
+                 its result.
 ===============  ==========================================================
 
 The network stop and the data arrays must take the same core reset and clear
 their queues. The memory side may still return FILLs for READs sent before the
 reset. The quad answers them with STALE, and the data array drops their data.
-At power-up each reset must be asserted for at least that width, with its
-clock running. The resets need not overlap, because no reset clears the reset
-generation.
+At power-up ``rst_n`` and ``reg_rst_n`` must each be asserted for at least that
+width, with its clock running. ``jtag_trst_n`` low resets the TAP at power-up
+with ``jtag_tck`` idle. The resets need not overlap, because no reset clears
+the reset generation.
 
 Port budgets
 ------------
@@ -203,11 +208,12 @@ READ misses get RETRY.
 Scan and test access
 --------------------
 
-All flip-flops are on scan chains except the TAP and the first stages of the
-synchronizers (84 flops in the top, none in a slice). The chain list that the
-flow writes gives, for each chain, its index, clock, scan ports, the slice it
-runs through, its length and its flops in order from ``scan_in``. The counts
-below are those of runs top-16 to top-23.
+All flip-flops are on scan chains except the TAP, the BIST start's TAP reset
+synchronizer on ``clk`` and the first stages of the other synchronizers (85
+flops in the top, none in a slice). The chain list that the flow writes gives,
+for each chain, its index, clock, scan ports, the slice it runs through, its
+length and its flops in order from ``scan_in``. The counts below are those of
+runs top-16 to top-23.
 
 ==========  ================  ===========  ========  =======  =============
 Chains      Run through       Clock        Length    Inverts  Flops

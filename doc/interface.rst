@@ -560,12 +560,15 @@ victims and uniform sets, a slice accepts 1,000 lookups in 1,116 cycles.
 Resets
 ------
 
-Each clock domain has its own reset. Assertion and release are both
-synchronized to the domain's clock, so the logic of a domain enters and leaves
-reset on a clock edge. Each reset must stay asserted for at least two periods
-of its own clock, with that clock running. A shorter pulse can fall between two
-edges and go unseen. Its domain is then not reset, and for ``rst_n`` the reset
-generation does not advance.
+Each clock domain has its own reset. For ``rst_n`` and ``reg_rst_n``, assertion
+and release are both synchronized to the domain's clock, so the logic of the
+domain enters and leaves reset on a clock edge. Each of these two resets must
+stay asserted for at least two periods of its own clock, with that clock
+running. A shorter pulse can fall between two edges and go unseen. Its domain
+is then not reset, and for ``rst_n`` the reset generation does not advance.
+The assertion of ``jtag_trst_n`` resets the TAP at once, with or without
+``jtag_tck``, and only its release is synchronized (two rising edges of
+``jtag_tck``, as the ``jtag_trst_n`` row below gives).
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +580,7 @@ generation does not advance.
    * - ``reg_rst_n`` alone
      - The AXI4-Lite slave and the registers return to their defaults (every way allowed, throttling off, epochs off), and the default masks are sent to the slices. They apply to every request accepted from the 22nd ``clk`` edge after ``reg_rst_n`` rises (one edge later if the rise meets a ``reg_clk`` edge), and to none accepted before it rises. Traffic goes on. No AXI handshake completes while the register domain is in reset.
    * - ``jtag_trst_n`` alone
-     - The TAP returns to Test-Logic-Reset. A running BIST finishes and keeps its result. After ``jtag_trst_n`` rises, the TAP stays in Test-Logic-Reset for two rising edges of ``jtag_tck`` (its reset synchronizer) and follows TMS from the third. A host that begins a scan on the first edge after the release loses it.
+     - The TAP is in Test-Logic-Reset, with IDCODE in its instruction register, from the fall of ``jtag_trst_n``. The reset starts no BIST, and a running BIST finishes and keeps its result. After ``jtag_trst_n`` rises, the TAP stays in Test-Logic-Reset for two rising edges of ``jtag_tck`` (its reset synchronizer) and follows TMS from the third. A host that begins a scan on the first edge after the release loses it.
 
 A core reset advances the reset generation whether ``reg_rst_n`` is asserted
 with it, overlaps it or lies inside it, and ``reg_rst_n`` alone leaves the

@@ -610,9 +610,17 @@ the -40 ps minimum on the pin-driven inputs alone, as in the table above,
 flat timing passes in both modes at SS and FF (run top-23 with slice-16:
 functional setup +5.05 ps and hold +1.76 ps at SS, hold +4.00 ps at FF).
 
-Each domain has its own active-low reset, and both its assertion and release
-pass through a two-flop synchronizer, so the whole domain enters and leaves
-reset on one edge of its clock. In test mode the synchronizers are bypassed.
+Each domain has its own active-low reset. The assertion and release of the
+core and register resets pass through a two-flop synchronizer, so the whole
+domain enters and leaves reset on one edge of its clock. The TAP reset clears
+the TAP at once instead, as IEEE 1149.1 requires of TRST even with ``jtag_tck``
+stopped, and only its release passes the synchronizer on ``jtag_tck``. The
+TAP's flops take it on their asynchronous clears. The BIST start has a
+synchronizer of its own for the TAP reset on ``clk``, which also asserts at
+once. It closes the start before the cleared toggle has passed the start's
+two-flop synchronizer, so a TAP reset is never taken for a start, and the start
+opens again two cycles after the release. In test mode the synchronizers are
+bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -630,15 +638,17 @@ reset on one edge of its clock. In test mode the synchronizers are bypassed.
      - 1
      - 1
 
-Every flip-flop is on a scan chain except the TAP and the first stages of the
-synchronizers. The TAP stays off the chains because its controller must keep
-control of the test access port while the chains shift. The first synchronizer
-stages stay off because their inputs are asynchronous. The kit's scan flip-flop
-has no asynchronous reset and only an inverted output, so functional flops use
-synchronous reset and the chains invert. Chains stay inside one clock domain:
-eight per slice, six on the top's ``clk`` registers and two on its ``reg_clk``
-registers. Clock gates are the kit's ICG behind a wrapper, with the test
-enable on ``scan_en``.
+Every flip-flop is on a scan chain except the TAP, both stages of the two TAP
+reset synchronizers and the first stages of the other synchronizers. The TAP
+stays off the chains because its controller must keep control of the test
+access port while the chains shift. The first synchronizer stages stay off
+because their inputs are asynchronous. The kit's scan flip-flop has no
+asynchronous reset and only an inverted output, so the chains invert, and the
+flops with an asynchronous clear (the TAP and the TAP reset synchronizers) stay
+off them. Every other flop uses synchronous reset. Chains stay inside one clock
+domain: eight per slice, six on the top's ``clk`` registers and two on its
+``reg_clk`` registers. Clock gates are the kit's ICG behind a wrapper, with
+the test enable on ``scan_en``.
 
 Throughput and latency
 ----------------------
@@ -789,4 +799,4 @@ slices where they stand, and has these runs:
    * - ``resets``
      - each reset alone in mid-traffic, accesses in the first cycle after each, a stale FILL after a core reset
    * - ``registers``, ``throttle``, ``epoch``, ``bist``
-     - register map, token buckets, stack-distance epochs, BIST of all 26 SRAMs from the TAP
+     - register map, token buckets, stack-distance epochs, BIST of all 26 SRAMs from the TAP, TAP resets with ``jtag_tck`` stopped
