@@ -38,6 +38,7 @@
     "files": [
       "rtl/top/slc_quad.sv",
       "rtl/top/slc_quad_arbiter.sv",
+      "rtl/top/slc_quad_async_reset_sync.sv",
       "rtl/top/slc_quad_bandwidth.sv",
       "rtl/top/slc_quad_bist.sv",
       "rtl/top/slc_quad_config.sv",
