@@ -44,6 +44,7 @@
       "rtl/top/slc_quad_config.sv",
       "rtl/top/slc_quad_event_counter.sv",
       "rtl/top/slc_quad_late_select.sv",
+      "rtl/top/slc_quad_memory_port.sv",
       "rtl/top/slc_quad_registers.sv",
       "rtl/top/slc_quad_stack_distance.sv",
       "rtl/top/slc_quad_tap.sv",
