@@ -745,7 +745,8 @@ Done and fail stay until the next start or core reset.
 
 The engines start, and the request ports close, on the fourth ``clk`` edge
 after the falling edge of ``jtag_tck`` in Update-DR (the fifth if the two
-edges meet). A start during the sweep after a core reset waits for its end.
+edges meet). If ``jtag_trst_n`` falls before that edge, the outcome of the
+start is free. A start during the sweep after a core reset waits for its end.
 The ports then accept requests at the 257th and 258th ``clk`` edges after the
 end of the core reset, and the engines start on the 258th. Each request
 accepted before the ports close gets one command, and the outcome is free for
