@@ -379,6 +379,45 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 dict for {name reason} $set_aside {
   puts "$name stays: $reason"
 }
+
+# A hold buffer that stays on a path under the aim and drives four loads or more takes larger
+# sizes, one step at a time while hold through it keeps HOLD_KEEP and the endpoint gains 5 ps.
+# In top-29 the last of mem_ready's hold buffers, a BUFx2 before 22 loads of the payload
+# multiplexers' select tree, took 83.5 ps at SS against 25.1 ps at FF, where the shallowest leaf
+# of that tree needed 36 ps of hold delay (as BUFx3 in a trial on top-29: 27.9 ps more setup,
+# hold 21.6 ps). The larger cells are legalized before the route.
+set sizes {BUFx2 BUFx3 BUFx4f BUFx6f}
+set resized {}
+foreach end [setup_list $setup_aim] {
+  lassign $end endpoint slack buffers
+  foreach {name delay next} $buffers {
+    set inst [$block findInst $name]
+    if {[dict exists $resized $name] || [llength [output_loads $inst]] < 4
+        || ![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} {
+      continue
+    }
+    set index [lsearch -exact $sizes $size]
+    while {$index >= 0 && $index < [llength $sizes] - 1} {
+      set master [lindex $sizes $index]_$flavour
+      set bigger [lindex $sizes [expr {$index + 1}]]_$flavour
+      set before [setup_through_pins [get_pins $name/Y] $endpoint]
+      replace_cell [get_cells $name] $bigger
+      set hold [hold_through_pins [get_pins $name/Y]]
+      set after [setup_through_pins [get_pins $name/Y] $endpoint]
+      if {$hold < $hold_keep || $after - $before < 5.0} {
+        replace_cell [get_cells $name] $master
+        break
+      }
+      dict set resized $name $bigger
+      puts [format "%s: %s %s to %s, hold %.1f ps through it, setup %+.1f ps" [get_full_name $endpoint] $name \
+              $master $bigger $hold [expr {$after - $before}]]
+      incr index
+    }
+  }
+}
+puts "hold buffers sized up: [dict size $resized]"
+detailed_placement
+check_placement
 puts "hold buffers taken out: [expr {[dict size $removed] - $moved}], loads moved ahead of a hold buffer: $moved, left on setup paths: [dict size $set_aside]"
 global_route -end_incremental -congestion_report_file $build/reports/unhold_congestion.rpt
 
