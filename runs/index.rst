@@ -495,13 +495,13 @@ count of violations left.
      - 30,920
    * - top-29
      - top
-     - on slice-18; setup into a slice with 29.7 ps more uncertainty in the flow, wide leaves split before the clock repeaters; global-route parasitics read the east arm 112 to 130 ps after the others, extraction 122 ps before the west arm; ECO stopped; rebalance stage on its routed database: 20 delay buffers out, arms 653.4 / 672.0 / 660.6 ps on extraction, 0 violations after the incremental route; not yet signed off
-     - -123.0 (ECO's reading, stopped); -22.9 at the tree stage, -103.9 at global route (flow uncertainty)
-     -
-     -
+     - on slice-18; setup into a slice with 29.7 ps more uncertainty in the flow, wide leaves split before the clock repeaters; clock arms rebalanced on extraction after routing (20 delay buffers out); unhold stage: the core reset synchronizer's output flop clocked ahead of its leaf, 144 hold buffers out and 20 loads moved ahead of one, 0 violations after the incremental route; ECO 114 swaps; `signoff run --only` slack, clocks, electrical, parasitics, corners, routing and placement: clocks pass (port skew 22.6 ps, clock slew 39.8 ps), setup fails at SS on 29 payload registers of the memory port stage; other checks not run (RTL before the TAP reset repair)
+     - -32.5 (sign-off, SS); +83.9 (TT), +142.8 (FF)
+     - -541.3 (sign-off, SS)
+     - +9.4 (sign-off, SS); +7.8 (FF)
      - 0
      - 0
-     -
+     - 3,719.3
      -
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
@@ -511,7 +511,7 @@ the top grid study and the ECO trials), `release.rst`_ (release runs,
 slice-14 and top-21), `hierarchy.rst`_ (slice-15, slice-16, top-22 and
 top-23: the slice's port budgets from flat timing, and the register clock
 on extracted parasitics) and `repairs.rst`_ (slice-17, slice-18 and top-24 to top-29:
-the RTL repairs of release 1.0, the slice grid and the rebalance stage).
+the RTL repairs of release 1.0, the slice grid, the rebalance and unhold stages).
 
 .. _release.rst: release.rst
 .. _hierarchy.rst: hierarchy.rst

@@ -346,3 +346,86 @@ which saw the clocks as balanced then. The ECO's swaps took the bucket path
 to +13.1 ps, but left the memory port's payload registers about 44 ps short
 at the time of this record, with its run going on. The quad of top-29 has
 therefore not been signed off.
+
+Top-29 through the unhold stage
+-------------------------------
+
+The ECO on the rebalanced database stopped where the section above leaves it.
+Read again on the rebalance stage's extraction at both corners (flow mode, as
+the ECO reads it), the register clock stands after the core clock's bucket
+registers at SS and before them at FF::
+
+  throttle_rate[25] (reg_clk) into g_class[2].tokens[11]
+    SS   launch clock 683.1 ps   capture clock 559.4 ps
+    FF   launch clock 357.9 ps   capture clock 424.6 ps
+
+The register clock's delay lies in buffers and the core clock's in long wires,
+so the two trees scale differently between corners. The tree and global route
+stages had placed their hold buffers for clock arrivals that no longer hold,
+and on ``mem_ready`` the four buffers sat on the trunk that feeds both the
+short path into the payload multiplexers and the deep select tree. The
+568.9 ps capture clock of the payload registers in the section above is their
+early arrival with the 5% derate; their late arrivals lie within 15 ps of the
+mean of the port registers.
+
+Change (``flow/top/unhold.tcl``, a stage between the rebalance stage and the
+ECO, with an incremental global and detailed route):
+
+- Port registers of ``clk`` more than 30 ps after their mean take their
+  clock from the net ahead of their leaf buffer. The port registers are
+  counted as sign-off counts them (137); the tree stage's worst four paths to
+  each output had missed the core reset synchronizer's output flop.
+- For the endpoints under 10 ps of setup at SS (functional mode), worst
+  first, each hold buffer on the worst path goes when the worst hold through
+  it, less its own delay, keeps 15 ps at both corners with ``scan_en`` and
+  ``test_mode`` free; measured after the change, hold through its former
+  loads must keep 15 ps and setup must gain half its delay, or it goes back.
+  Where it must stay, the path's own load alone may move to the net ahead of
+  it. The list is taken again after each pass, up to six passes.
+
+A path list from ``find_timing_paths`` holds one path for each path group. A
+first trial judged the first entry only and left a scan input of the register
+clock at -7.9 ps of hold; the stage takes the worst over the list. The swap
+script's ``hold_through`` takes the first entry too, so the top's ECO now
+defines it over every group; the slice's flow keeps the script as it stands.
+
+Top-29 through the stage (eight threads, ``unhold.tcl`` of ``ab8b424``)::
+
+  synchronizer output flop   715.5 -> 671.0 ps at SS (port mean 659.4 ps)
+  hold buffers taken out     144, loads moved ahead of a buffer 20, 56 left
+  endpoints under 10 ps      450 (pass 1) -> 262 (pass 6)
+  incremental route          0 violations after the fourth iteration, 3,918 s
+
+The ECO (3,997 s) began at -83.6 ps (``mem_ready`` into
+``mem_payload[3]``) with hold +7.8 ps, swapped 114 cells and stopped at
+-29.6 ps, every endpoint under its aim a payload register. The register
+clock's first delay buffer took SLVT (684.6 to 680.7 ps against 671.3 ps for
+the latest core arm). The bucket counters' paths, -131.7 ps before the stage,
+met the aim. The extraction of the route read ``mem_ready``'s last hold
+buffer, a BUFx2 before 22 loads, at 83.5 ps where the stage's own estimate on
+the older parasitics had read 71.8 ps.
+
+``signoff run -j 6 signoff/slc_quad.toml --only
+slack,clocks,electrical,parasitics,corners,routing,placement`` on top-29's GDS
+(commit ``3661605``'s checkout, the RTL before the TAP reset repair)::
+
+  PASS  placement, parasitics, electrical, corners, routing (615 s)
+  PASS  clocks  22 of 22; port skew on clk 22.6 / 20.9 / 26.6 ps (SS / TT / FF),
+                clock slew 39.8 ps at TT
+  FAIL  slack   setup/func/SS: -32.5 ps, mem_ready to
+                u_memory_port/mem_payload[36]; 29 of 6090 endpoints, 541.3 ps in all
+        setup +83.9 ps (TT), +142.8 ps (FF); output setup +21.1 ps at SS (mem_valid)
+        hold +9.4 / +15.8 / +7.8 ps (SS / TT / FF); shift setup +388.7 ps at SS
+
+The other checks (function, logic, DRC, LVS, IR, power and the project
+checks) were not run on top-29: the TAP reset repair changes the RTL, so the
+quad is laid out again (top-30). Top-28's clock misses are mended: the port
+skew fell from 92.4 to 22.6 ps at SS and the clock slew from 71.5 to
+39.8 ps at TT.
+
+For the last 32.5 ps, the stage now also sizes up a hold buffer that must stay
+on a path under its aim and drives four loads or more (``3661605``). On
+top-29's unhold database, without a route, ``mem_ready``'s last buffer went
+from BUFx2 to BUFx4f (+41.7 ps of setup, hold 17.9 ps through it), and the
+worst setup before any swap from -83.6 to -41.9 ps; no layout has yet gone
+through that step.
