@@ -93,7 +93,7 @@ measured the fix when it was made.
    * - 14
      - Asynchronous assertion of the core reset into flops with synchronous reset could clear some flops one edge before others, so ``mem_valid`` could stay high for a cycle with a half-cleared address, and ``req_ready`` could fall inside the network stop's setup window.
      - high
-     - Assertion and release of every reset are synchronized. The logic and its ready and valid outputs enter reset on the same clock edge, and requests accepted before it get no command.
+     - Assertion and release of the core and register resets are synchronized. The logic and its ready and valid outputs enter reset on the same clock edge, and requests accepted before it get no command. The TAP reset asserts at once, as IEEE 1149.1 requires of TRST, on the TAP's own flops and on a synchronizer on ``clk`` that closes the BIST start, and only its release is synchronized.
      - bench run ``resets``; crossing check of the reset synchronizers
    * - 15
      - Making a FILL wait in cycle 1 behind any older request to its set gave READ hits behind it an 8-cycle response on the sustained workload, against the 6-cycle limit, and cost the FILL up to four slots.

@@ -503,6 +503,16 @@ count of violations left.
      - 0
      - 3,719.3
      -
+   * - top-30
+     - top
+     - on slice-18, RTL with the TAP reset repair, flow of this commit (unhold stage with hold buffer sizing); in progress at this commit, through placement
+     - -29.0 (placed, flow uncertainty)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_

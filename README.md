@@ -13,20 +13,21 @@ access port), with 26 SRAM macros in all.
 The design of this commit repairs three faults of release 1.0 (`966ea2f`):
 the reset generation in memory IDs could come back while FILLs that carried it
 were still out, epoch ends 257 or 258 cycles apart were lost, and a BIST start
-took effect only on the TCK edge that leaves Update-DR. The slice of this
-commit (run slice-18, with one more strap pair in each tag SRAM column) gives
-SIGNOFF PASS at its level in the working checkout (28 checks). The quad is
-not signed off at this commit. Its last sign-off, top-28 on the previous
-slice (slice-17) at commit `496418d`, gave SIGNOFF FAIL on the core reset
-synchronizer's clock leaf, with flat timing 20.3 ps short on one path. Top-29,
-the quad on slice-18 with the flow mends for both, was routed (0 violations),
-but its clock arms, balanced on global-route parasitics, stood up to 122 ps
-apart once extracted, and its ECO was stopped at -123 ps of setup. The
-rebalance stage of this commit takes delay buffers back out after routing, on
-extracted parasitics; on top-29's routed database it took 20 buffers out
-and left the arms within 18.6 ps of each other, with 0 routing violations
-(runs/repairs.rst), but the quad has not yet gone through it to GDS and
-sign-off.
+took effect only on the TCK edge that leaves Update-DR. A fourth repair makes
+`jtag_trst_n` reset the TAP at once, with or without `jtag_tck`, as IEEE
+1149.1 requires. The slice's RTL is unchanged by the fourth. The slice of
+this commit (run slice-18) gave SIGNOFF PASS at its level in the working
+checkout at `9c5af7a` (28 checks); its bench, which holds the quad around it,
+now also compiles the TAP reset's new synchronizer, and that run has not been
+repeated. The quad is not signed off at this commit. Top-29, the
+quad on slice-18 with the RTL before the TAP reset repair, went through the
+rebalance and unhold stages and the ECO to GDS. `signoff run --only` on its
+slack, clocks, electrical, parasitics, corners, routing and placement passed
+all but setup at SS, which misses by 32.5 ps on 29 payload registers of the
+memory port stage (runs/repairs.rst). Top-28's clock misses are mended there
+(port skew 22.6 ps against 92.4 ps, clock slew 39.8 ps against 71.5 ps). Top-30,
+the quad with the TAP reset repair and the flow of this commit, has been
+started and has not reached GDS.
 Release 1.0 and its clean-checkout run are recorded in runs/release.rst. No
 clean-checkout `make signoff` has been run at this commit.
 
@@ -37,7 +38,9 @@ Slice figures come from run slice-18 (the slice flow of this commit), from
 of `runs/signoff.csv`; slice-17's figures, on which the quad's figures stand,
 are in runs/index.rst. Quad figures come from `signoff run
 --record` on top-28 with slice-17 at commit `496418d`, which wrote the
-quad's rows. Bench, coverage and mutant figures come from the bench runs
+quad's rows, except where a row names top-29: those come from `signoff run
+--only slack,clocks,electrical,parasitics,corners,routing,placement` on
+top-29 at commit `3661605` (RTL before the TAP reset repair). Bench, coverage and mutant figures come from the bench runs
 named, and scan, reset-check, SLVT, IR-phase and flat-timing figures from the
 own scripts on top-28 with slice-17. The SRAM timing views are typical-only, so every slack is
 an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and recorded
@@ -53,24 +56,24 @@ in [runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst),
 | memory port under the virus | 4 requests in 5 cycles | 800 per 1,000 cycles over the power window | bench run `virus` |
 | slice setup, SS / TT / FF, functional mode | at least 0 | +10.7 / +133.9 / +199.6 ps (slice-18); slice-17 +14.5 / +127.2 / +188.9 ps | sign-off |
 | slice hold, SS / TT / FF, both modes | at least 0 | +24.8 / +17.0 / +9.1 ps (slice-18); slice-17 +25.6 / +18.8 / +11.2 ps | sign-off |
-| quad setup, SS / TT / FF, functional mode | at least 0 | +5.4 / +109.6 / +159.5 ps; output setup +3.7 ps at SS (`mem_valid`) | sign-off, top-28 |
-| quad hold, SS / TT / FF, both modes | at least 0 | +13.8 / +15.6 / +5.3 ps | sign-off, top-28 |
-| shift mode setup at SS, slice / quad | at least 0 | +246.1 ps (slice-18) / +364.6 ps (top-28) | sign-off |
+| quad setup, SS / TT / FF, functional mode | at least 0 | top-29: missed, -32.5 ps at SS on 29 payload registers of the memory port stage (541.3 ps in all), +83.9 / +142.8 ps at TT / FF, output setup +21.1 ps at SS (`mem_valid`); top-28 +5.4 / +109.6 / +159.5 ps | sign-off, top-29 and top-28 |
+| quad hold, SS / TT / FF, both modes | at least 0 | top-29 +9.4 / +15.8 / +7.8 ps; top-28 +13.8 / +15.6 / +5.3 ps | sign-off, top-29 and top-28 |
+| shift mode setup at SS, slice / quad | at least 0 | +246.1 ps (slice-18) / +388.7 ps (top-29), +364.6 ps (top-28) | sign-off |
 | flat timing across the hierarchy | at least 0 | missed: functional setup -20.32 ps at SS on one path, `generation[4]` into slice 0's `head_current`; hold +13.80 ps (SS) and +5.25 ps (FF), shift mode passes | `scripts/flat_sta.py`, top-28 with slice-17 |
 | static IR drop at the virus power | slice 0.6%, top 1.8% | slice 0.351% / 0.348% (slice-18; slice-17 0.542% / 0.610%, missed); top 1.515% / 1.532% (top-28) | sign-off |
 | IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | stacked 2.55% / 2.63% (nominal), 2.53% / 2.62% (swapped); top alone 1.87% against 2.25% | `scripts/ir_phases.py`, top-28 with slice-17 |
 | power under the virus, averaged over virus traffic alone | | slice 57.1 mW (slice-17 and slice-18), quad 244.5 mW (top-28) | sign-off |
-| clock slew at TT | 60 ps | slice 37.4 ps (slice-18); top 71.5 ps, missed, on the 9 pins of the core reset synchronizer's leaf (top-28) | sign-off |
-| port register skew on `clk` at SS | 50 ps | slice 32.5 ps (slice-18); top 92.4 ps, missed, at the core reset synchronizer's output flop (top-28) | sign-off |
-| signal slew | 320 ps | slice 292.7 ps (slice-18), top 293.9 ps (top-28) | sign-off |
+| clock slew at TT | 60 ps | slice 37.4 ps (slice-18); top 39.8 ps (top-29), 71.5 ps in top-28, missed there on the 9 pins of the core reset synchronizer's leaf | sign-off |
+| port register skew on `clk` at SS | 50 ps | slice 32.5 ps (slice-18); top 22.6 ps (top-29; 20.9 and 26.6 ps at TT and FF), 92.4 ps in top-28, missed there at the core reset synchronizer's output flop | sign-off |
+| signal slew | 320 ps | slice 292.7 ps (slice-18), top 294.7 ps (top-29), 293.9 ps (top-28) | sign-off |
 | DRC, LVS, equivalence, gate-level bench, macros, grid | clean | pass at both levels (slice-18, top-28) | sign-off |
 | outline | slice 21,400 um2, quad 113,500 um2 | slice 104.11 x 205.20 um (21,364 um2), quad 476.28 x 238.14 um (113,421 um2, floorplan unchanged) | sign-off goals |
 | cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,592 / 30,817 (slice-17), top 24,237 / 30,285 (top-28) | sign-off, `scripts/slvt_share.py` |
 | SLVT share of cells | at most 32% | quad 11.56% of 153,553 cells (slice 13.85%, top's own 2.24%) | `scripts/slvt_share.py`, top-28 with slice-17 |
-| scan | every flop but the TAP and the synchronizers' first stages | quad 40 chains of 306 to 502 flops, shift simulation passes (top-28 with slice-17) | `scripts/scan_shift.py` |
+| scan | every flop but the TAP and the synchronizers' first stages | quad 40 chains of 306 to 502 flops, shift simulation passes (top-28 with slice-17); with the TAP reset repair both stages of the BIST start's TAP reset synchronizer stay off the chains (top-30's scan stage), since the kit's scan flop has no asynchronous clear | `scripts/scan_shift.py` |
 | no unknown control output after reset | none | none on the RTL and on both routed netlists (top-28 with slice-17) | `scripts/reset_xcheck.sh` |
-| coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.33% (CI run at `1d9aa90`) / 99.78% and 99.29% | sign-off |
-| mutants caught, quad / slice | 26 of 30 and 14 of 20 | quad 28 and 20, slice 30 and 20 (CI run at `1d9aa90`; slice-17's whole run, before the last two slice tests, caught 29 and 19) | sign-off |
+| coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.33% / 99.78% and 99.29% (same run, RTL of `132c624`) | sign-off |
+| mutants caught, quad / slice | 26 of 30 and 14 of 20 | quad 26 and 20, slice 30 and 20 (`signoff run --only lock,design,bench,mutants,coverage` on the RTL of `132c624`); quad 28 and 20 at `1d9aa90` | sign-off |
 | memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on the routed netlists of both levels | bench run `bist`, sign-off gate-level bench (top-28, slice-18) |
 
 ## Closed and open
@@ -90,38 +93,56 @@ empty build folder at both levels at `617c7c0`, the GDS headers aside; the
 GDS dates are now cleared (`flow/common/gds_dates.py`). The slice's port
 budgets are derived from flat timing (specification, Slice port budgets). Release 1.0
 (`966ea2f`) passed every sign-off check and own script from a clean checkout,
-the release bars included. Since then, the three RTL repairs with a test of
+the release bars included. Since then, the three RTL repairs and the TAP reset repair, with a test of
 each, the power virus at the memory port's rate with its power window, and the
 cases that the interface and integration notes left open are closed. The slice's IR share under that virus is met by the slice grid of this
 commit (slice-18: 0.351% / 0.348% against 0.6%), on the slice alone.
 
 RTL freeze: the RTL of commit `096973b` was frozen. The memory port stage
-(`dc82c5a`), the bandwidth unit's return to per-class charging (`0dcc269`)
-and the three repairs of release 1.0 (`c1a2237`) changed it since, each with
-its reason in its commit message; the RTL of `c1a2237` is the frozen RTL now.
+(`dc82c5a`), the bandwidth unit's return to per-class charging (`0dcc269`),
+the three repairs of release 1.0 (`c1a2237`) and the TAP reset repair
+(`132c624`) changed it since, each with its reason in its commit message; the
+RTL of `132c624` is the frozen RTL now.
 
 Open:
 
-- The quad is not signed off. Its last sign-off, top-28 (with slice-17),
-  fails the clock checks: port skew on `clk` 92.4 ps at SS against 50 ps at
-  the core reset synchronizer's output flop, and clock slew 71.5 ps at TT
-  against 60 ps on the 9 pins of its leaf, whose buffer the tree stage had
-  left 56 um from the sinks that it kept. The tree stage now moves a split
-  leaf's buffer to the sinks that it keeps, and splits leaves before the
-  clock repeaters go in (top-29 showed a leaf of 137 um that a repeater had
-  hidden); in top-29's tree no leaf buffer stands more than 25.4 um from the
-  centre of its register pins. Neither has reached a sign-off run.
-- Flat timing misses functional setup at SS by 20.32 ps on one path,
-  `generation[4]` into slice 0's `head_current` (top-28 with slice-17). The
-  slice's view leaves out the 5% derates on the slice's own data and clock
-  (27.5 ps on that path); the top's flow now aims setup into a slice 29.7 ps
-  past the view's reading. No layout with that aim has been timed flat.
-- Top-29 (slice-18) is routed, but its clock arms, balanced at global route,
-  stood 122 ps apart once extracted (east arm early), and its ECO was stopped
-  at -123 ps of setup. The rebalance stage takes delay buffers out on
-  extracted parasitics after routing (on top-29: arms within 18.6 ps, 0
-  routing violations, runs/repairs.rst); no layout has gone through it to
-  GDS and sign-off.
+- The quad is not signed off. The TAP reset repair changes the quad's RTL,
+  so the quad is laid out again (top-30, started with the flow of this
+  commit). Its last layout, top-29, misses setup at SS by 32.5 ps on
+  `mem_ready` into 29 payload registers of the memory port stage: the last
+  hold buffer on `mem_ready`, a BUFx2 before 22 loads of the payload
+  multiplexers' select tree, takes 83.5 ps at SS. The unhold stage now sizes
+  such buffers up (on top-29's database, without a route, BUFx4f and -41.9 ps
+  before any swap against -83.6 ps); no layout has gone through that step.
+  Function, logic, DRC, LVS, IR, power and the project checks were not run on
+  top-29.
+- Flat timing, the IR phases and the other own scripts have not been run on a
+  layout since top-28, where flat timing missed functional setup at SS by
+  20.32 ps on `generation[4]` into slice 0's `head_current`. The top's flow
+  now aims setup into a slice 29.7 ps past the view's reading (top-29: at
+  least +10.4 ps into slice 3 at the ECO's start).
+- The tree and global route stages repair hold on clock arrivals of their
+  own estimates, and the register clock, whose delay lies in buffers, and the
+  core clock, whose delay lies in long wires, scale differently between SS
+  and FF. The unhold stage takes out the hold buffers that routing leaves on
+  long paths (144 in top-29); it judges the joined nets on the parasitics
+  that remain, which read one buffer 11.7 ps faster than the route's
+  extraction did.
+- The TAP reset repair is checked on the RTL and on a synthesized netlist
+  only. Its new test fails on the RTL before it (all four TCK-stopped cases
+  start the BIST) and passes after it; bench, coverage and mutants pass at
+  both levels. Not yet run on a layout: the crossings check of the two new
+  asynchronously cleared synchronizers under the `reset` scheme, recovery and
+  removal on the 58 TAP flops at every corner (on the synthesized netlist with
+  ideal clocks, shift-mode removal at the TAP synchronizer's clears read
+  -25.3 ps), and the clock inverter that the six falling-edge TAP flops now
+  hang from.
+- Two of the quad's drawn mutants survive in the new synchronizer logic
+  (26 of 30 caught against the bar of 26, 28 before the repair). One holds
+  `test_mode` low in the BIST start's TAP reset synchronizer, which only
+  moves a test-mode release by two `clk` cycles; the other inverts the start
+  synchronizer's output, which a toggle does not reveal (not proved
+  equivalent). Neither has a test yet.
 - Requirement 1 is missed for requests that change no tag state: every WRITE
   and INVAL takes two slots, as does a FILL that chooses its way again
   (specification, Throughput and latency).
@@ -150,6 +171,15 @@ Open:
 
 Known weaknesses:
 
+- A `jtag_trst_n` fall in the last `clk` cycle of a real BIST start can meet
+  the start pulse's register, so a start may reach some engines and not
+  others; the interface leaves the outcome of such a start free.
+- The integration notes' scan chain table and flop counts are those of runs
+  top-16 to top-23; the TAP reset repair takes one more flop off the chains.
+- The ECO's swap script judges hold through a cell on the first path group
+  that reaches it, not the worst (`flow/common/setup_swap.tcl`). The top's ECO
+  defines it over every group; the slice's ECO keeps it, and the slice's
+  sign-off judges the result.
 - Two mutants of the quad's draw survive, and no test at the ports can catch
   them. The first inverts the saturation compare of slice 2's parity counter,
   so the counter never counts. Only a lookup of a tag entry with bad parity
