@@ -146,9 +146,9 @@ The network stop and the data arrays must take the same core reset and clear
 their queues. The memory side may still return FILLs for READs sent before the
 reset. The quad answers them with STALE, and the data array drops their data.
 At power-up ``rst_n`` and ``reg_rst_n`` must each be asserted for at least that
-width, with its clock running. ``jtag_trst_n`` low resets the TAP at power-up
-with ``jtag_tck`` idle. The resets need not overlap, because no reset clears
-the reset generation.
+width, with its clock running. ``jtag_trst_n`` must be asserted at power-up,
+with or without ``jtag_tck``, because the TAP has no power-on reset. The resets
+need not overlap, because no reset clears the reset generation.
 
 Port budgets
 ------------
