@@ -213,20 +213,20 @@ synchronizer on ``clk`` and the first stages of the other synchronizers (85
 flops in the top, none in a slice). The chain list that the flow writes gives,
 for each chain, its index, clock, scan ports, the slice it runs through, its
 length and its flops in order from ``scan_in``. The counts below are those of
-runs top-16 to top-23.
+run top-30.
 
 ==========  ================  ===========  ========  =======  =============
 Chains      Run through       Clock        Length    Inverts  Flops
 ==========  ================  ===========  ========  =======  =============
 8N to 8N+6  slice N           ``clk``      500 each  no       3,500 a slice
 8N+7        slice N           ``clk``      497       yes      497 a slice
-32 to 36    top's core logic  ``clk``      305 each  yes      1,525
-37          top's core logic  ``clk``      300       no       300
+32 to 36    top's core logic  ``clk``      307 each  yes      1,535
+37          top's core logic  ``clk``      305       yes      305
 38          register file     ``reg_clk``  423       yes      423
 39          register file     ``reg_clk``  422       no       422
 ==========  ================  ===========  ========  =======  =============
 
-The quad has 18,658 scan flops on 40 chains, and the slice alone has 8 chains
+The quad has 18,673 scan flops on 40 chains, and the slice alone has 8 chains
 (3,997 flops) on the slice's ports. To shift, the tester holds ``scan_en`` and
 ``test_mode`` high and runs ``clk`` and ``reg_clk`` at 10 ns. The kit's scan
 flop has only an inverted output, so the data inverts at each flop, and a chain
