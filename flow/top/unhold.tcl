@@ -194,6 +194,60 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
+# The endpoints under the aim, worst first, with the hold buffers of each worst path, in the
+# functional mode. Path objects do not outlive the next path search, so the list keeps pins,
+# names and numbers only. A change can hand an endpoint to another path through other buffers, so
+# the list is taken again after each pass that changed something, up to six passes.
+proc setup_list {setup_aim} {
+  functional 1
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $setup_aim -sort_by_slack] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack] [path_buffers $path]]
+  }
+  functional 0
+  return $ends
+}
+
+# A hold buffer on a path under the aim that drives four loads or more takes larger sizes, one
+# step at a time while hold through it keeps HOLD_KEEP and the endpoint gains 5 ps. In top-29 the
+# last of mem_ready's hold buffers, a BUFx2 before 22 loads of the payload multiplexers' select
+# tree, took 83.5 ps at SS against 25.1 ps at FF, where the shallowest leaf of that tree needed
+# 36 ps of hold delay (as BUFx3 in a trial on top-29: 27.9 ps more setup, hold 21.6 ps). Sizes are
+# chosen first, while every net keeps its extracted parasitics. Once buffers are out, the joined
+# nets have no wire until the route, and there the same trial read hold 3.7 ps and setup -44.5 ps
+# before the change, against 21.6 ps and -83.6 ps extracted.
+set sizes {BUFx2 BUFx3 BUFx4f BUFx6f}
+set resized {}
+foreach end [setup_list $setup_aim] {
+  lassign $end endpoint slack buffers
+  foreach {name delay next} $buffers {
+    set inst [$block findInst $name]
+    if {[dict exists $resized $name] || [llength [output_loads $inst]] < 4
+        || ![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} {
+      continue
+    }
+    set index [lsearch -exact $sizes $size]
+    while {$index >= 0 && $index < [llength $sizes] - 1} {
+      set master [lindex $sizes $index]_$flavour
+      set bigger [lindex $sizes [expr {$index + 1}]]_$flavour
+      set before [setup_through_pins [get_pins $name/Y] $endpoint]
+      replace_cell [get_cells $name] $bigger
+      set hold [hold_through_pins [get_pins $name/Y]]
+      set after [setup_through_pins [get_pins $name/Y] $endpoint]
+      if {$hold < $hold_keep || $after - $before < 5.0} {
+        replace_cell [get_cells $name] $master
+        break
+      }
+      dict set resized $name $bigger
+      puts [format "%s: %s %s to %s, hold %.1f ps through it, setup %+.1f ps" [get_full_name $endpoint] $name \
+              $master $bigger $hold [expr {$after - $before}]]
+      incr index
+    }
+  }
+}
+puts "hold buffers sized up: [dict size $resized]"
+
 # Port registers of the core clock that stand late. Sign-off holds the registers on port paths
 # within 50 ps of their mean at each corner. In run top-28 the core reset synchronizer's output
 # flop stood 92.4 ps after the mean at SS, on a leaf at the end of the south arm's 160 um run of
@@ -278,21 +332,6 @@ dict for {name inst} $port_registers {
           [$leaf getName] $arrival [get_property [get_pins $name/CLK] arrival_max_rise] $port_mean $hold]
 }
 puts "port register clock pins moved: $clock_moves"
-
-# The endpoints under the aim, worst first, with the hold buffers of each worst path, in the
-# functional mode. Path objects do not outlive the next path search, so the list keeps pins,
-# names and numbers only. A change can hand an endpoint to another path through other buffers, so
-# the list is taken again after each pass that changed something, up to six passes.
-proc setup_list {setup_aim} {
-  functional 1
-  set ends {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max $setup_aim -sort_by_slack] {
-    lappend ends [list [get_property $path endpoint] [get_property $path slack] [path_buffers $path]]
-  }
-  functional 0
-  return $ends
-}
 
 # The rest runs with scan_en and test_mode free, as one timing update for each change. A buffer is
 # tried only while its endpoint is expected under the aim and the estimate above leaves hold at
@@ -380,44 +419,35 @@ dict for {name reason} $set_aside {
   puts "$name stays: $reason"
 }
 
-# A hold buffer that stays on a path under the aim and drives four loads or more takes larger
-# sizes, one step at a time while hold through it keeps HOLD_KEEP and the endpoint gains 5 ps.
-# In top-29 the last of mem_ready's hold buffers, a BUFx2 before 22 loads of the payload
-# multiplexers' select tree, took 83.5 ps at SS against 25.1 ps at FF, where the shallowest leaf
-# of that tree needed 36 ps of hold delay (as BUFx3 in a trial on top-29: 27.9 ps more setup,
-# hold 21.6 ps). The larger cells are legalized before the route.
-set sizes {BUFx2 BUFx3 BUFx4f BUFx6f}
-set resized {}
-foreach end [setup_list $setup_aim] {
-  lassign $end endpoint slack buffers
-  foreach {name delay next} $buffers {
-    set inst [$block findInst $name]
-    if {[dict exists $resized $name] || [llength [output_loads $inst]] < 4
-        || ![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} {
-      continue
-    }
-    set index [lsearch -exact $sizes $size]
-    while {$index >= 0 && $index < [llength $sizes] - 1} {
-      set master [lindex $sizes $index]_$flavour
-      set bigger [lindex $sizes [expr {$index + 1}]]_$flavour
-      set before [setup_through_pins [get_pins $name/Y] $endpoint]
-      replace_cell [get_cells $name] $bigger
-      set hold [hold_through_pins [get_pins $name/Y]]
-      set after [setup_through_pins [get_pins $name/Y] $endpoint]
-      if {$hold < $hold_keep || $after - $before < 5.0} {
-        replace_cell [get_cells $name] $master
-        break
-      }
-      dict set resized $name $bigger
-      puts [format "%s: %s %s to %s, hold %.1f ps through it, setup %+.1f ps" [get_full_name $endpoint] $name \
-              $master $bigger $hold [expr {$after - $before}]]
-      incr index
+# The larger cells are legalized with every other cell locked, so that only they move, and the
+# wires of their nets go, since their pins have moved.
+set locked {}
+set origins {}
+foreach inst [$block getInsts] {
+  if {[dict exists $resized [$inst getName]]} {
+    dict set origins [$inst getName] [$inst getLocation]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+dict for {name origin} $origins {
+  set inst [$block findInst $name]
+  lassign $origin x0 y0
+  lassign [$inst getLocation] x1 y1
+  puts [format "%s legalized %.3f um away" $name [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
-puts "hold buffers sized up: [dict size $resized]"
-detailed_placement
-check_placement
 puts "hold buffers taken out: [expr {[dict size $removed] - $moved}], loads moved ahead of a hold buffer: $moved, left on setup paths: [dict size $set_aside]"
 global_route -end_incremental -congestion_report_file $build/reports/unhold_congestion.rpt
 
