@@ -213,21 +213,21 @@ synchronizer on ``clk`` and the first stages of the other synchronizers (85
 flops in the top, none in a slice). The chain list that the flow writes gives,
 for each chain, its index, clock, scan ports, the slice it runs through, its
 length and its flops in order from ``scan_in``. The counts below are those of
-run top-30.
+runs slice-18 and top-30.
 
 ==========  ================  ===========  ========  =======  =============
 Chains      Run through       Clock        Length    Inverts  Flops
 ==========  ================  ===========  ========  =======  =============
-8N to 8N+6  slice N           ``clk``      500 each  no       3,500 a slice
-8N+7        slice N           ``clk``      497       yes      497 a slice
+8N to 8N+6  slice N           ``clk``      502 each  no       3,514 a slice
+8N+7        slice N           ``clk``      496       no       496 a slice
 32 to 36    top's core logic  ``clk``      307 each  yes      1,535
 37          top's core logic  ``clk``      305       yes      305
 38          register file     ``reg_clk``  423       yes      423
 39          register file     ``reg_clk``  422       no       422
 ==========  ================  ===========  ========  =======  =============
 
-The quad has 18,673 scan flops on 40 chains, and the slice alone has 8 chains
-(3,997 flops) on the slice's ports. To shift, the tester holds ``scan_en`` and
+The quad has 18,725 scan flops on 40 chains, and the slice alone has 8 chains
+(4,010 flops) on the slice's ports. To shift, the tester holds ``scan_en`` and
 ``test_mode`` high and runs ``clk`` and ``reg_clk`` at 10 ns. The kit's scan
 flop has only an inverted output, so the data inverts at each flop, and a chain
 of odd length delivers its ``scan_in`` inverted at ``scan_out``. The
