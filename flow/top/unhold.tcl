@@ -419,28 +419,28 @@ dict for {name reason} $set_aside {
   puts "$name stays: $reason"
 }
 
-# The larger cells are legalized with every other cell locked, so that only they move, and the
-# wires of their nets go, since their pins have moved.
-set locked {}
+# The larger cells are legalized, and every cell that moved, the resized ones among them, loses the
+# wires of its nets. With every other cell locked, check_placement found three overlaps in run
+# top-30, so the legalizer is free to move neighbours.
 set origins {}
 foreach inst [$block getInsts] {
-  if {[dict exists $resized [$inst getName]]} {
-    dict set origins [$inst getName] [$inst getLocation]
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set origins [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-dict for {name origin} $origins {
-  set inst [$block findInst $name]
-  lassign $origin x0 y0
-  lassign [$inst getLocation] x1 y1
-  puts [format "%s legalized %.3f um away" $name [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]]
+check_placement -verbose
+set legalized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $resized $name] && [dict exists $origins $name] && [dict get $origins $name] eq $now} {
+    continue
+  }
+  if {[dict exists $origins $name]} {
+    lassign [dict get $origins $name] x0 y0
+    lassign $now x1 y1
+    puts [format "%s legalized %.3f um away" $name [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]]
+  }
+  incr legalized
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -448,6 +448,7 @@ dict for {name origin} $origins {
     }
   }
 }
+puts "cells legalized or resized: $legalized"
 puts "hold buffers taken out: [expr {[dict size $removed] - $moved}], loads moved ahead of a hold buffer: $moved, left on setup paths: [dict size $set_aside]"
 global_route -end_incremental -congestion_report_file $build/reports/unhold_congestion.rpt
 
