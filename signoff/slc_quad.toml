@@ -118,9 +118,9 @@ reason = "the register reset asserts at any time and is released through its own
 [[crossing]]
 scheme = "reset"
 from = ["jtag_trst_n"]
-to = ["u_tap_reset.sync_stage1", "u_bist.u_tap_reset.sync_stage1"]
+to = ["u_tap_reset.sync_stage1", "u_tap_reset.sync_stage2", "u_bist.u_tap_reset.sync_stage1", "u_bist.u_tap_reset.sync_stage2"]
 modes = ["func"]
-reason = "the TAP reset clears the stages of its two synchronizers at once, with or without their clocks: the TAP's on jtag_tck, whose second stage clears every TAP flop, and the BIST start's on clk; each is released on the second edge of its own clock"
+reason = "the TAP reset clears both stages of its two synchronizers at once, with or without their clocks: the TAP's on jtag_tck, whose second stage clears every TAP flop, and the BIST start's on clk; each is released on the second edge of its own clock"
 
 # TAP and BIST handshake
 [[crossing]]
