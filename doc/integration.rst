@@ -66,24 +66,20 @@ The limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the
 virus power itself. It is shared 1.8% to the top, measured from the bumps, and
 0.6% to the slice, measured from its supply pins. All figures take the power
 over the virus traffic alone, with the memory port at its full rate. The quad
-of the repaired RTL (run top-28 with slice-17) draws 244.5 mW at TT (about
-349 mA at 0.7 V), made of four slices at 57.1 mW and about 16 mW of the top's
-own logic and counter SRAMs. Slice-17 missed its share on VSS; the slice grid
-now has one more strap pair in each tag SRAM column (run slice-18, same power),
-and the quad has not been laid out on it, so the stack below is taken with
-slice-17. SRAM power in the IR analysis is a fixed figure per macro from the
-specification (5 mW for each tag and shadow SRAM, 2 mW for each PLRU and
-counter SRAM), and the power and drop figures are estimates.
+of the repaired RTL (run top-30 with slice-18) draws 244.8 mW at TT (about
+350 mA at 0.7 V), made of four slices at 57.1 mW and about 16 mW of the top's
+own logic and counter SRAMs. SRAM power in the IR analysis is a fixed figure
+per macro from the specification (5 mW for each tag and shadow SRAM, 2 mW for
+each PLRU and counter SRAM), and the power and drop figures are estimates.
 
 =======================================================  ======  ======  =====
 Static IR drop                                           VDD     VSS     Limit
 =======================================================  ======  ======  =====
-Top, virus power, nominal phase (sign-off, top-28)       1.515%  1.532%  1.8%
-Top, 1.25 times, nominal phase (own script, top-28)      1.87%   1.87%   2.25%
-Top, 1.25 times, swapped phase (own script, top-28)      1.86%   1.86%   2.25%
-Slice, virus power, from its pins (sign-off, slice-17)   0.542%  0.610%  0.6%
+Top, virus power, nominal phase (sign-off, top-30)       1.516%  1.533%  1.8%
+Top, 1.25 times, nominal phase (own script, top-30)      1.87%   1.87%   2.25%
+Top, 1.25 times, swapped phase (own script, top-30)      1.86%   1.86%   2.25%
 Slice, virus power, from its pins (sign-off, slice-18)   0.351%  0.348%  0.6%
-Stack, 1.25 times, worse phase (own script, slice-17)    2.55%   2.63%   3%
+Stack, 1.25 times, worse phase (own script, slice-18)    2.31%   2.31%   3%
 =======================================================  ======  ======  =====
 
 Clocks

@@ -485,7 +485,7 @@ count of violations left.
      - 30,285
    * - slice-18
      - slice
-     - slice-17's flow with one more M5 strap pair inside each tag SRAM column, second checkout; sign-off: IR 0.351% / 0.348%, every check passes but the pending row that it retires; taken into the working checkout, sign-off there: SIGNOFF PASS (28 checks)
+     - slice-17's flow with one more M5 strap pair inside each tag SRAM column, second checkout; sign-off: IR 0.351% / 0.348%, every check passes but the pending row that it retires; taken into the working checkout, sign-off there: SIGNOFF PASS (28 checks), again at ``bebf053`` with the bench of the TAP reset repair (figures unchanged)
      - +10.7 (sign-off, SS)
      - 0
      - +24.8 (sign-off, SS); +9.1 (FF)
@@ -505,14 +505,14 @@ count of violations left.
      -
    * - top-30
      - top
-     - on slice-18, RTL with the TAP reset repair, flow of this commit (unhold stage with hold buffer sizing); in progress at this commit, through placement
-     - -29.0 (placed, flow uncertainty)
-     -
-     -
-     -
-     -
-     -
-     -
+     - on slice-18, RTL with the TAP reset repair; 11 delay buffers out in the rebalance stage; unhold stage: two hold buffers sized up first (one to BUFx6f), four port register clock pins moved, 107 hold buffers out and 28 loads moved ahead of one; ECO 32 swaps; sign-off at ``aef9f8f``: SIGNOFF PASS (30 checks); flat setup -9.75 ps at SS
+     - +5.1 (sign-off, SS); +121.9 (TT), +180.5 (FF)
+     - 0
+     - +14.3 (sign-off, SS); +7.7 (FF)
+     - 0
+     - 0
+     - 3,715.4
+     - 30,878
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
@@ -520,7 +520,7 @@ Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 the top grid study and the ECO trials), `release.rst`_ (release runs,
 slice-14 and top-21), `hierarchy.rst`_ (slice-15, slice-16, top-22 and
 top-23: the slice's port budgets from flat timing, and the register clock
-on extracted parasitics) and `repairs.rst`_ (slice-17, slice-18 and top-24 to top-29:
+on extracted parasitics) and `repairs.rst`_ (slice-17, slice-18 and top-24 to top-30:
 the RTL repairs of release 1.0, the slice grid, the rebalance and unhold stages).
 
 .. _release.rst: release.rst

@@ -429,3 +429,92 @@ top-29's unhold database, without a route, ``mem_ready``'s last buffer went
 from BUFx2 to BUFx4f (+41.7 ps of setup, hold 17.9 ps through it), and the
 worst setup before any swap from -83.6 to -41.9 ps; no layout has yet gone
 through that step.
+
+Top-30: the TAP reset repair laid out
+-------------------------------------
+
+Top-30 is the quad with the RTL of the TAP reset repair (``132c624``) on
+slice-18, built by ``make top-gds top-bumps`` in the working checkout with
+eight threads. Synthesis maps the 58 TAP flops and the four flops of the two
+new synchronizers to DFFASRHQNx1 (2,770 flops, no latch). Both stages of the
+BIST start's TAP reset synchronizer stay off the chains, since the kit's scan
+flop has no asynchronous clear; 85 top flops are off the chains in all.
+
+The rebalance stage read the arms on the droute's extraction and took 11
+delay buffers out::
+
+  arm        before     taken out   expected
+  west       699.3 ps   2 of 2      624.7 ps
+  south      661.3 ps   1 of 3      632.6 ps
+  east       681.1 ps   2 of 2      618.0 ps
+  register   728.3 ps   2 of 20     664.4 ps
+  slices     769.5 ps   4 of 6      663.5 ps
+
+The unhold stage of ``2f18689`` (sizes first, then clock moves and removals)
+sized two hold buffers, one on the worst path into the payload register
+``mem_payload[61]`` from BUFx2 to BUFx6f (hold 61.8 ps through it, setup +25.2 ps over
+three steps), moved four port registers' clock pins (the core reset
+synchronizer's output flop 675.9 to 634.0 ps at SS, port mean 634.1 ps),
+took 107 hold buffers out and moved 28 loads ahead of one, with the
+endpoints under 10 ps falling from 429 to 185 over six passes.
+
+The first run of that stage (``d25cdb9``) locked every other cell while it legalized the
+resized buffer, and check_placement then found three overlaps (DPL-0033).
+With every cell free, the legalizer moved 16 cells by 0.05 to 0.38 um, and
+their nets were routed again.
+
+The ECO (532 s) began with hold +7.7 ps and 25 setup endpoints under its 5 ps
+aim, the worst ``cfg_generation[19]`` into slice 0 at -35.5 ps against the
+flow's allowance and the register file's ``response_data[5]`` at -26.9 ps. It
+swapped 32 cells and two slew drivers and stopped at +5.1 ps of setup and
++7.7 ps of hold in the flow mode; ``mem_ready``'s paths into the payload
+registers needed one swap (-1.1 to +10.7 ps). The corner sessions then read
++5.1 ps of setup at SS and +14.3 ps of hold in the functional mode::
+
+  stage          seconds
+  synthesis      176
+  placement      385
+  tree           1,104
+  global route   998
+  detailed route 4,883
+  rebalance      3,164
+  unhold         2,968 (the first try stopped at check_placement)
+  eco            532
+  eco_corners    124
+
+The first whole ``signoff run -j 12 signoff/slc_quad.toml --record`` failed
+crossings on two unlisted crossings, ``jtag_trst_n`` into the second stages of
+both synchronizers, whose clears it drives as well; slack, clocks and the
+layout checks that had ended passed. The run was stopped, the reset entry
+names both stages since ``aef9f8f``, ``--only crossings`` passed (9 of 9), and
+the whole run at ``aef9f8f`` (12 cores, 3,741 s to the last check) gave::
+
+  SIGNOFF PASS slc_quad: 30 passed; not applicable: frozen, antenna, faults, record
+  setup/func/SS   +5.1 ps   throttle_rate[12] to g_class[1].tokens[9]
+  setup/func/TT   +121.9 ps, FF +180.5 ps   mem_ready to mem_payload[61]
+  output setup    +89.4 ps at SS (mem_valid)
+  hold            +14.3 / +10.5 / +7.7 ps (SS / TT / FF)
+  shift setup     +377.6 ps at SS
+  port skew, clk  15.4 / 15.7 / 14.9 ps; clock slew 45.2 ps at TT
+  signal slew     297.6 ps at SS; IR 1.516% / 1.533%; power 244.8 mW
+  mutants         27 of 30 (survivors 12, 16, 27) and 20 of 20
+
+The own scripts on top-30 with slice-18: scan shift passes on 40 chains of
+305 to 502 flops (18,725 scan flops, 85 off the chains), the four-state reset
+check passes on the RTL and both routed netlists, the SLVT share is 11.46% of
+154,558 cells, and the IR phases at 1.25 times the virus power read the top
+at 1.87% / 1.87% (nominal) and 1.86% / 1.86% (swapped), stacked with the
+slice 2.31% / 2.31% and 2.30% / 2.29% against 3%. Flat timing fails::
+
+  mode/corner   setup WNS   setup TNS   hold WNS    hold TNS  check_setup  (ps)
+  func_slow         -9.75       -9.75      14.27        0.00  clean
+  func_fast        180.47        0.00       7.73        0.00  clean
+  shift_slow       110.43        0.00      14.27        0.00  clean
+  shift_fast       480.60        0.00       7.73        0.00  clean
+
+The failing path runs from the top's ``generation[16]`` through four LVT
+buffers on the top's side and the slice's input buffers into slice 0's
+``u_port.head_current`` (arrival 1,520.4 ps, required 1,510.6 ps). The view
+of the slice reads the path inside the slice with no derate, and the ECO's
+allowance for setup into a slice brought ``cfg_generation[19]`` from -35.5 to
++10.1 ps, not bit 16. The miss is listed open.

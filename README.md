@@ -16,37 +16,28 @@ were still out, epoch ends 257 or 258 cycles apart were lost, and a BIST start
 took effect only on the TCK edge that leaves Update-DR. A fourth repair makes
 `jtag_trst_n` reset the TAP at once, with or without `jtag_tck`, as IEEE
 1149.1 requires. The slice's RTL is unchanged by the fourth. The slice of
-this commit (run slice-18) gave SIGNOFF PASS at its level in the working
-checkout at `9c5af7a` (28 checks); its bench, which holds the quad around it,
-now also compiles the TAP reset's new synchronizer, and that run has not been
-repeated. The quad is not signed off at this commit. Top-29, the
-quad on slice-18 with the RTL before the TAP reset repair, went through the
-rebalance and unhold stages and the ECO to GDS. `signoff run --only` on its
-slack, clocks, electrical, parasitics, corners, routing and placement passed
-all but setup at SS, which misses by 32.5 ps on 29 payload registers of the
-memory port stage (runs/repairs.rst). Top-28's clock misses are mended there
-(port skew 22.6 ps against 92.4 ps, clock slew 39.8 ps against 71.5 ps). Top-30,
-the quad with the TAP reset repair and the flow of this commit, has been
-started and has not reached GDS.
+this commit (run slice-18) gave SIGNOFF PASS at its level at `bebf053`
+(28 checks, the bench of the TAP reset repair included). The quad (run
+top-30, the RTL of the four repairs on slice-18, the flow of this commit)
+gave SIGNOFF PASS at `aef9f8f` (30 checks). The project's own scripts pass
+on it but flat timing across the hierarchy, which misses functional setup at
+SS by 9.75 ps on one path into slice 0 (runs/repairs.rst).
 Release 1.0 and its clean-checkout run are recorded in runs/release.rst. No
 clean-checkout `make signoff` has been run at this commit.
 
 ## Targets and results
 
 Slice figures come from run slice-18 (the slice flow of this commit), from
-`signoff run --record` in the working checkout, which wrote the slice's rows
-of `runs/signoff.csv`; slice-17's figures, on which the quad's figures stand,
-are in runs/index.rst. Quad figures come from `signoff run
---record` on top-28 with slice-17 at commit `496418d`, which wrote the
-quad's rows, except where a row names top-29: those come from `signoff run
---only slack,clocks,electrical,parasitics,corners,routing,placement` on
-top-29 at commit `3661605` (RTL before the TAP reset repair). Bench, coverage and mutant figures come from the bench runs
-named, and scan, reset-check, SLVT, IR-phase and flat-timing figures from the
-own scripts on top-28 with slice-17. The SRAM timing views are typical-only, so every slack is
-an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and recorded
-in [runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst),
-[runs/hierarchy.rst](runs/hierarchy.rst) and
-[runs/repairs.rst](runs/repairs.rst).
+`signoff run --record` in the working checkout at `bebf053`, which wrote the
+slice's rows of `runs/signoff.csv`. Quad figures come from `signoff run
+--record` on top-30 with slice-18 at commit `aef9f8f`, which wrote the quad's
+rows. Bench, coverage and mutant figures come from the same runs, and scan,
+reset-check, SLVT, IR-phase and flat-timing figures from the own scripts on
+top-30 with slice-18. The SRAM timing views are typical-only, so every slack
+is an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and
+recorded in [runs/closure.rst](runs/closure.rst),
+[runs/release.rst](runs/release.rst), [runs/hierarchy.rst](runs/hierarchy.rst)
+and [runs/repairs.rst](runs/repairs.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,27 +45,27 @@ in [runs/closure.rst](runs/closure.rst), [runs/release.rst](runs/release.rst),
 | one lookup a cycle per slice, less one per fill, tag state change and shadow-tag write | requirement 1 | missed: a WRITE or INVAL that changes no tag state, a WRITE hit to a dirty line and a FILL that chooses its way again take two slots (2.00 cycles each in 400-request streams at the ports) | specification, Throughput and latency |
 | hit response | at most 6 cycles | 5 cycles | bench run `sustained` |
 | memory port under the virus | 4 requests in 5 cycles | 800 per 1,000 cycles over the power window | bench run `virus` |
-| slice setup, SS / TT / FF, functional mode | at least 0 | +10.7 / +133.9 / +199.6 ps (slice-18); slice-17 +14.5 / +127.2 / +188.9 ps | sign-off |
-| slice hold, SS / TT / FF, both modes | at least 0 | +24.8 / +17.0 / +9.1 ps (slice-18); slice-17 +25.6 / +18.8 / +11.2 ps | sign-off |
-| quad setup, SS / TT / FF, functional mode | at least 0 | top-29: missed, -32.5 ps at SS on 29 payload registers of the memory port stage (541.3 ps in all), +83.9 / +142.8 ps at TT / FF, output setup +21.1 ps at SS (`mem_valid`); top-28 +5.4 / +109.6 / +159.5 ps | sign-off, top-29 and top-28 |
-| quad hold, SS / TT / FF, both modes | at least 0 | top-29 +9.4 / +15.8 / +7.8 ps; top-28 +13.8 / +15.6 / +5.3 ps | sign-off, top-29 and top-28 |
-| shift mode setup at SS, slice / quad | at least 0 | +246.1 ps (slice-18) / +388.7 ps (top-29), +364.6 ps (top-28) | sign-off |
-| flat timing across the hierarchy | at least 0 | missed: functional setup -20.32 ps at SS on one path, `generation[4]` into slice 0's `head_current`; hold +13.80 ps (SS) and +5.25 ps (FF), shift mode passes | `scripts/flat_sta.py`, top-28 with slice-17 |
-| static IR drop at the virus power | slice 0.6%, top 1.8% | slice 0.351% / 0.348% (slice-18; slice-17 0.542% / 0.610%, missed); top 1.515% / 1.532% (top-28) | sign-off |
-| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | stacked 2.55% / 2.63% (nominal), 2.53% / 2.62% (swapped); top alone 1.87% against 2.25% | `scripts/ir_phases.py`, top-28 with slice-17 |
-| power under the virus, averaged over virus traffic alone | | slice 57.1 mW (slice-17 and slice-18), quad 244.5 mW (top-28) | sign-off |
-| clock slew at TT | 60 ps | slice 37.4 ps (slice-18); top 39.8 ps (top-29), 71.5 ps in top-28, missed there on the 9 pins of the core reset synchronizer's leaf | sign-off |
-| port register skew on `clk` at SS | 50 ps | slice 32.5 ps (slice-18); top 22.6 ps (top-29; 20.9 and 26.6 ps at TT and FF), 92.4 ps in top-28, missed there at the core reset synchronizer's output flop | sign-off |
-| signal slew | 320 ps | slice 292.7 ps (slice-18), top 294.7 ps (top-29), 293.9 ps (top-28) | sign-off |
-| DRC, LVS, equivalence, gate-level bench, macros, grid | clean | pass at both levels (slice-18, top-28) | sign-off |
+| slice setup, SS / TT / FF, functional mode | at least 0 | +10.7 / +133.9 / +199.6 ps (slice-18) | sign-off |
+| slice hold, SS / TT / FF, both modes | at least 0 | +24.8 / +17.0 / +9.1 ps (slice-18) | sign-off |
+| quad setup, SS / TT / FF, functional mode | at least 0 | +5.1 / +121.9 / +180.5 ps, output setup +89.4 ps at SS (`mem_valid`) | sign-off, top-30 |
+| quad hold, SS / TT / FF, both modes | at least 0 | +14.3 / +10.5 / +7.7 ps | sign-off, top-30 |
+| shift mode setup at SS, slice / quad | at least 0 | +246.1 ps (slice-18) / +377.6 ps (top-30) | sign-off |
+| flat timing across the hierarchy | at least 0 | missed: functional setup -9.75 ps at SS on one path, `generation[16]` into slice 0's `head_current`; hold +14.27 ps (SS) and +7.73 ps (FF), shift mode passes | `scripts/flat_sta.py`, top-30 with slice-18 |
+| static IR drop at the virus power | slice 0.6%, top 1.8% | slice 0.351% / 0.348% (slice-18); top 1.516% / 1.533% (top-30) | sign-off |
+| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | stacked 2.31% / 2.31% (nominal), 2.30% / 2.29% (swapped); top alone 1.87% against 2.25% | `scripts/ir_phases.py`, top-30 with slice-18 |
+| power under the virus, averaged over virus traffic alone | | slice 57.1 mW (slice-18), quad 244.8 mW (top-30) | sign-off |
+| clock slew at TT | 60 ps | slice 37.4 ps (slice-18); top 45.2 ps (top-30) | sign-off |
+| port register skew on `clk` at SS | 50 ps | slice 32.5 ps (slice-18); top 15.4 ps (top-30; 15.7 and 14.9 ps at TT and FF) | sign-off |
+| signal slew | 320 ps | slice 292.7 ps (slice-18), top 297.6 ps (top-30) | sign-off |
+| DRC, LVS, equivalence, gate-level bench, crossings, macros, grid | clean | pass at both levels (slice-18, top-30) | sign-off |
 | outline | slice 21,400 um2, quad 113,500 um2 | slice 104.11 x 205.20 um (21,364 um2), quad 476.28 x 238.14 um (113,421 um2, floorplan unchanged) | sign-off goals |
-| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,592 / 30,817 (slice-17), top 24,237 / 30,285 (top-28) | sign-off, `scripts/slvt_share.py` |
-| SLVT share of cells | at most 32% | quad 11.56% of 153,553 cells (slice 13.85%, top's own 2.24%) | `scripts/slvt_share.py`, top-28 with slice-17 |
-| scan | every flop but the TAP and the synchronizers' first stages | quad 40 chains of 306 to 502 flops, shift simulation passes (top-28 with slice-17); with the TAP reset repair both stages of the BIST start's TAP reset synchronizer stay off the chains (top-30's scan stage), since the kit's scan flop has no asynchronous clear | `scripts/scan_shift.py` |
-| no unknown control output after reset | none | none on the RTL and on both routed netlists (top-28 with slice-17) | `scripts/reset_xcheck.sh` |
-| coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.33% / 99.78% and 99.29% (same run, RTL of `132c624`) | sign-off |
-| mutants caught, quad / slice | 26 of 30 and 14 of 20 | quad 26 and 20, slice 30 and 20 (`signoff run --only lock,design,bench,mutants,coverage` on the RTL of `132c624`); quad 28 and 20 at `1d9aa90` | sign-off |
-| memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on the routed netlists of both levels | bench run `bist`, sign-off gate-level bench (top-28, slice-18) |
+| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,592 / 30,920 (slice-18), top 24,373 / 30,878 (top-30) | sign-off, `scripts/slvt_share.py` |
+| SLVT share of cells | at most 32% | quad 11.46% of 154,558 cells (slice 13.81%, top's own 2.06%) | `scripts/slvt_share.py`, top-30 with slice-18 |
+| scan | every flop but the TAP and the synchronizers' first stages | quad 40 chains of 305 to 502 flops (18,725 flops), shift simulation passes (top-30 with slice-18); both stages of the BIST start's TAP reset synchronizer stay off the chains, since the kit's scan flop has no asynchronous clear | `scripts/scan_shift.py` |
+| no unknown control output after reset | none | none on the RTL and on both routed netlists (top-30 with slice-18) | `scripts/reset_xcheck.sh` |
+| coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.33% / 99.78% and 99.29% | sign-off |
+| mutants caught, quad / slice | 26 of 30 and 14 of 20 | quad 27 and 20, slice 30 and 20 | sign-off |
+| memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on the routed netlists of both levels | bench run `bist`, sign-off gate-level bench (top-30, slice-18) |
 
 ## Closed and open
 
@@ -88,7 +79,8 @@ scan shift simulation (`scripts/scan_shift.py`), four-state reset check
 (`scripts/reset_xcheck.sh`), flat timing (`scripts/flat_sta.py`), SLVT share
 (`scripts/slvt_share.py`), IR drop at both bump phases and stacked over both
 levels (`scripts/ir_phases.py`), IR maps (`scripts/ir_map.py`) and cells by
-unit (`scripts/cells_by_unit.py`). The flow repeated byte for byte from an
+unit (`scripts/cells_by_unit.py`), and the equivalence proof of one quad
+mutant (`scripts/prove_start_sync.sh`). The flow repeated byte for byte from an
 empty build folder at both levels at `617c7c0`, the GDS headers aside; the
 GDS dates are now cleared (`flow/common/gds_dates.py`). The slice's port
 budgets are derived from flat timing (specification, Slice port budgets). Release 1.0
@@ -96,7 +88,10 @@ budgets are derived from flat timing (specification, Slice port budgets). Releas
 the release bars included. Since then, the three RTL repairs and the TAP reset repair, with a test of
 each, the power virus at the memory port's rate with its power window, and the
 cases that the interface and integration notes left open are closed. The slice's IR share under that virus is met by the slice grid of this
-commit (slice-18: 0.351% / 0.348% against 0.6%), on the slice alone.
+commit (slice-18: 0.351% / 0.348% against 0.6%), on the slice alone. Both
+levels of this commit's design are signed off: slice-18 and top-30 give
+SIGNOFF PASS, with the TAP reset repair's crossings, recovery and removal
+checks on the layout.
 
 RTL freeze: the RTL of commit `096973b` was frozen. The memory port stage
 (`dc82c5a`), the bandwidth unit's return to per-class charging (`0dcc269`),
@@ -106,48 +101,31 @@ RTL of `132c624` is the frozen RTL now.
 
 Open:
 
-- The quad is not signed off. The TAP reset repair changes the quad's RTL,
-  so the quad is laid out again (top-30, started with the flow of this
-  commit). Its last layout, top-29, misses setup at SS by 32.5 ps on
-  `mem_ready` into 29 payload registers of the memory port stage: the last
-  hold buffer on `mem_ready`, a BUFx2 before 22 loads of the payload
-  multiplexers' select tree, takes 83.5 ps at SS. The unhold stage now sizes
-  such buffers up (on top-29's database, without a route, BUFx4f and -41.9 ps
-  before any swap against -83.6 ps); no layout has gone through that step.
-  Function, logic, DRC, LVS, IR, power and the project checks were not run on
-  top-29.
-- Flat timing, the IR phases and the other own scripts have not been run on a
-  layout since top-28, where flat timing missed functional setup at SS by
-  20.32 ps on `generation[4]` into slice 0's `head_current`. The top's flow
-  now aims setup into a slice 29.7 ps past the view's reading (top-29: at
-  least +10.4 ps into slice 3 at the ECO's start).
+- Flat timing across the hierarchy (`scripts/flat_sta.py` on top-30 with
+  slice-18) misses functional setup at SS by 9.75 ps on one path,
+  `generation[16]` into slice 0's `head_current` (20.32 ps in top-28). The
+  view of the slice reads that path inside its margin, and the top's ECO aims
+  setup into a slice at 10% of the slice's largest insertion delay past the
+  view (slice 0's `cfg_generation[19]` -35.5 to +10.1 ps there); the
+  allowance does not cover the derates on that path. Four LVT buffers on the
+  top's side of it can take SLVT; that needs an ECO and a new sign-off.
+- Both stages of the BIST start's TAP reset synchronizer stay off the scan
+  chains, against the requirement that only first stages and the TAP are
+  left off, because the kit's scan flop has no asynchronous clear.
 - The tree and global route stages repair hold on clock arrivals of their
   own estimates, and the register clock, whose delay lies in buffers, and the
   core clock, whose delay lies in long wires, scale differently between SS
   and FF. The unhold stage takes out the hold buffers that routing leaves on
-  long paths (144 in top-29); it judges the joined nets on the parasitics
-  that remain, which read one buffer 11.7 ps faster than the route's
-  extraction did.
-- The TAP reset repair is checked on the RTL and on a synthesized netlist
-  only. Its new test fails on the RTL before it (all four TCK-stopped cases
-  start the BIST) and passes after it; bench, coverage and mutants pass at
-  both levels. Not yet run on a layout: the crossings check of the two new
-  asynchronously cleared synchronizers under the `reset` scheme, recovery and
-  removal on the 58 TAP flops at every corner (on the synthesized netlist with
-  ideal clocks, shift-mode removal at the TAP synchronizer's clears read
-  -25.3 ps), and the clock inverter that the six falling-edge TAP flops now
-  hang from.
-- Two of the quad's drawn mutants survive in the new synchronizer logic
-  (26 of 30 caught against the bar of 26, 28 before the repair). One holds
-  `test_mode` low in the BIST start's TAP reset synchronizer, which only
-  moves a test-mode release by two `clk` cycles; the other inverts the start
-  synchronizer's output, which a toggle does not reveal (not proved
-  equivalent). Neither has a test yet.
+  long paths (107 in top-30); it judges the joined nets on the parasitics
+  that remain until they are routed again, so it sizes hold buffers before
+  any removal.
 - Requirement 1 is missed for requests that change no tag state: every WRITE
   and INVAL takes two slots, as does a FILL that chooses its way again
   (specification, Throughput and latency).
-- No clean-checkout `make signoff` has been run at this commit; the layout was
-  built by `make` in the working checkout from an empty build folder.
+- No clean-checkout `make signoff` has been run at this commit. Top-30 was
+  built by `make` in working checkouts of the same content, resumed at
+  detailed routing after a session stop; its unhold stage ran twice, the
+  first run stopping at `check_placement` (runs/repairs.rst).
 - The insertion delay of the quad's clock (574 ps at the port registers at SS
   in top-23) was not cut. The 5% derates take about 60 ps from every path between
   clocks or levels that shares no clock path. The clock enters at the west
@@ -164,30 +142,39 @@ Open:
 - The ECO of both levels swaps threshold-voltage flavours only; a trial with
   buffers and an incremental route on the top's routed database stopped with
   DRT-1231 (runs/closure.rst).
-- `make ci` does not run the `crossings` check, so the stale crossing entry
-  for the miss payload's generation bits (bits 16 to 31, constant before the
-  repair) was first seen by top-28's whole sign-off run; the entry is mended
-  and `--only crossings` passes on top-28.
+- `make ci` does not run the `crossings` check, so crossing entries are first
+  judged on a layout: a stale entry for the miss payload's generation bits in
+  top-28, and the TAP reset entry, which named only the first stages of the
+  two new synchronizers, in top-30's first whole sign-off run (mended in
+  `aef9f8f`).
 
 Known weaknesses:
 
+- In test mode the BIST start's copy of the TAP reset bypasses its
+  synchronizer, so a `jtag_trst_n` pulse that no rising `clk` edge samples,
+  with the start toggle at 1 from an earlier start, starts a BIST (seen in a
+  simulation of the BIST unit alone). The documents define the BIST start in
+  the functional mode only.
 - A `jtag_trst_n` fall in the last `clk` cycle of a real BIST start can meet
   the start pulse's register, so a start may reach some engines and not
   others; the interface leaves the outcome of such a start free.
-- The integration notes' scan chain table and flop counts are those of runs
-  top-16 to top-23; the TAP reset repair takes one more flop off the chains.
 - The ECO's swap script judges hold through a cell on the first path group
   that reaches it, not the worst (`flow/common/setup_swap.tcl`). The top's ECO
   defines it over every group; the slice's ECO keeps it, and the slice's
   sign-off judges the result.
-- Two mutants of the quad's draw survive, and no test at the ports can catch
-  them. The first inverts the saturation compare of slice 2's parity counter,
+- Three mutants of the quad's draw survive (27 of 30 caught against the bar
+  of 26), and no test at the ports can catch them. One inverts the second
+  stage of the BIST start synchronizer: `scripts/prove_start_sync.sh` proves
+  it equivalent at the BIST unit's ports by induction from corresponding
+  states (the mutant's second stage and `start_seen` inverse to the RTL's,
+  every other flop equal), and fails on a mutant that is not. Sign-off does
+  not prove it equivalent and counts it a survivor. The second inverts the saturation compare of slice 2's parity counter,
   so the counter never counts. Only a lookup of a tag entry with bad parity
   would show it, and no such entry is ever written. The clearing sweep writes
   zeros, BIST leaves all-zero words behind a port lock that only a core reset
   (and its sweep) lifts, a FILL's new entry gets its parity bit from its
   fields, a WRITE hit flips that bit with the state, and an INVAL writes
-  zeros. The second holds one tag SRAM's BIST write enable high while
+  zeros. The third holds one tag SRAM's BIST write enable high while
   BIST runs, so every March read also writes its expected value into the word
   it reads. With a fault-free macro the word already holds that value (the
   engine checks that very read), and the model returns the old word on a
