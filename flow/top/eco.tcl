@@ -273,6 +273,68 @@ swap_for_setup $setup_target $hold_target
 # 5 ps of hold kept at FF.
 swap_for_setup 0.5 2.0
 
+# Setup into the slices. The slice's view gives each input a setup constant that takes the
+# slice's clock tree without the 5% derate, so flat timing of both netlists reads setup into a
+# slice up to that much worse than this session does. In run top-30 this stage left
+# generation[16] into slice 0 above the 5 ps aim, and flat timing at SS read -9.75 ps on that path
+# (capture clock 222.8 ps inside the slice, behind a clock gate). Paths into the slices' inputs are
+# therefore aimed at the setup aim plus the derate allowance at SS, 5% of the slice's largest
+# insertion delay, by the same swaps, with hold through each swapped cell at the hold aim or above.
+proc swap_into_slices {setup_target hold_keep} {
+  set swapped {}
+  functional 1
+  set inputs {}
+  foreach slice [macros_of slc_slice] {
+    lappend inputs {*}[slice_pins $slice input]
+  }
+  set ends [lmap end [find_timing_paths -path_delay max -corner slow -to $inputs -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max $setup_target] {get_property $end endpoint}]
+  puts [format "slice inputs under %.1f ps of setup: %d" $setup_target [llength $ends]]
+  foreach pin $ends {
+    set name [get_full_name $pin]
+    set slack [endpoint_setup $pin]
+    set start $slack
+    for {set walk 0} {$walk < 4 && $slack < $setup_target} {incr walk} {
+      set progress 0
+      foreach inst [setup_path_cells $pin] {
+        if {$slack >= $setup_target} {
+          break
+        }
+        set inst_name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        set faster [faster_master $master]
+        if {$faster eq "" || [llength [get_lib_cells -quiet */$faster]] == 0} {
+          continue
+        }
+        functional 0
+        set hold_before [hold_through $inst]
+        replace_cell $inst $faster
+        set hold_after [hold_through $inst]
+        functional 1
+        set new_slack [endpoint_setup $pin]
+        if {$new_slack > $slack && $hold_after >= min($hold_keep, $hold_before)} {
+          puts [format "%s: %s %s to %s, setup %.1f to %.1f ps, hold through it %.1f ps" \
+                  $name $inst_name $master $faster $slack $new_slack $hold_after]
+          dict set swapped $inst_name $faster
+          set slack $new_slack
+          set progress 1
+        } else {
+          replace_cell $inst $master
+        }
+      }
+      if {!$progress} {
+        break
+      }
+    }
+    puts [format "%s: setup %.1f to %.1f ps%s" $name $start $slack \
+            [expr {$slack < $setup_target ? [format ", under the %.1f ps aim" $setup_target] : ""}]]
+  }
+  functional 0
+  puts "cells swapped into the slices: [dict size $swapped]"
+  return [dict size $swapped]
+}
+swap_into_slices [expr {$setup_target + $derate_allowance(slow)}] $hold_target
+
 # Slew on routed parasitics. Repair before routing aims under 250 ps, and in run top-17 an OR3x1
 # of the register file still read 352.8 ps at SS on its routed load (limit 320 ps). A driver whose
 # output or load is over 300 ps takes the next faster flavour, whose stronger drive needs no new
