@@ -518,3 +518,59 @@ buffers on the top's side and the slice's input buffers into slice 0's
 of the slice reads the path inside the slice with no derate, and the ECO's
 allowance for setup into a slice brought ``cfg_generation[19]`` from -35.5 to
 +10.1 ps, not bit 16. The miss is listed open.
+
+Top-31: setup into the slices for flat timing
+---------------------------------------------
+
+Top-31 is top-30 from its unhold database on, with the ECO of ``c1613ab``,
+built by ``make top-gds top-bumps`` in the working checkout with eight
+threads; only the ECO, its corner sessions, the final stage and the GDS ran
+again. Slice-18 is unchanged.
+
+In top-30 the ECO left ``u_slice0/cfg_generation[16]`` at +9.5 ps on the
+slice's view, above its 5 ps aim, and flat timing of both netlists read the
+same path -9.75 ps at SS: the slice's view gives each input a setup constant
+that takes the slice's clock tree without the 5% derates, and this path's
+capture register sits behind a clock gate, 222.8 ps into the slice's tree.
+The ECO now ends its setup swaps with a pass over the slices' inputs, aimed at
+5 ps plus the slice's derate allowance at SS (5% of 296.8 ps, 19.8 ps in all),
+with hold through each swapped cell at the 5 ps aim or above. It found 18
+inputs under the aim, 12 generation bits into slice 0 (6.0 to 18.3 ps) and
+6 request payload bits into slice 3 (12.2 to 18.8 ps), swapped 29 cells
+(among them the launch registers of generation bits 11 and 16, LVT to SLVT),
+and brought every one to the aim (``cfg_generation[16]`` 9.5 to 31.1 ps, the
+least ``req_payload[45]`` at 20.8 ps). The stage took 1,436 s against 532 s
+in top-30; the corner sessions (162 s) swapped nothing more and read +5.1 ps
+of setup at SS and +14.3 ps of hold in the functional mode, as in top-30.
+
+``signoff run -j 12 signoff/slc_quad.toml --record`` at ``c1613ab`` (12
+cores, 4,345 s to the last check) gave the figures of top-30 to the tenth of a
+picosecond::
+
+  SIGNOFF PASS slc_quad: 30 passed; not applicable: frozen, antenna, faults, record
+  setup/func/SS   +5.1 ps   throttle_rate[12] to g_class[1].tokens[9]
+  setup/func/TT   +121.9 ps, FF +180.5 ps   mem_ready to mem_payload[61]
+  output setup    +89.4 ps at SS (mem_valid)
+  hold            +14.3 / +10.5 / +7.7 ps (SS / TT / FF)
+  shift setup     +377.6 ps at SS
+  port skew, clk  15.4 / 15.7 / 14.9 ps; clock slew 45.2 ps at TT
+  signal slew     297.6 ps at SS; IR 1.516% / 1.533%; power 244.8 mW
+  mutants         27 of 30 (survivors 12, 16, 27) and 20 of 20
+
+The own scripts on top-31 with slice-18 pass: scan shift on 40 chains of 305
+to 502 flops, the four-state reset check on both routed netlists, the SLVT
+share at 11.47% of 154,558 cells (top's own 2.11%), the IR phases at 1.87% /
+1.87% (nominal) and 1.86% / 1.86% (swapped), stacked 2.31% / 2.31% and
+2.30% / 2.29%, and flat timing::
+
+  mode/corner   setup WNS   setup TNS   hold WNS    hold TNS  check_setup  (ps)
+  func_slow          0.19        0.00      14.27        0.00  clean
+  func_fast        180.47        0.00       7.73        0.00  clean
+  shift_slow       110.43        0.00      14.27        0.00  clean
+  shift_fast       480.60        0.00       7.73        0.00  clean
+
+The worst flat path is now ``generation[0]`` into the same register
+(arrival 1,510.4 ps, required 1,510.6 ps). Its input, ``cfg_generation[0]``,
+stood above the 19.8 ps aim on the view, so the view reads the generation
+paths into slice 0 at least 19.6 ps better than flat timing, more than the
+allowance; the thin margin is listed as a weakness.
