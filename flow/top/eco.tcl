@@ -275,11 +275,14 @@ swap_for_setup 0.5 2.0
 
 # Setup into the slices. The slice's view gives each input a setup constant that takes the
 # slice's clock tree without the 5% derate, so flat timing of both netlists reads setup into a
-# slice up to that much worse than this session does. In run top-30 this stage left
-# generation[16] into slice 0 above the 5 ps aim, and flat timing at SS read -9.75 ps on that path
-# (capture clock 222.8 ps inside the slice, behind a clock gate). Paths into the slices' inputs are
-# therefore aimed at the setup aim plus the derate allowance at SS, 5% of the slice's largest
-# insertion delay, by the same swaps, with hold through each swapped cell at the hold aim or above.
+# slice worse than this session does. In run top-30 this stage left generation[16] into slice 0 at
+# +9.5 ps here, and flat timing at SS read -9.75 ps on that path (capture clock 222.8 ps inside the
+# slice, behind a clock gate): 19.3 ps apart. In run top-31, whose pass aimed at 5 ps plus the
+# derate allowance at SS (5% of the slice's largest insertion delay, 14.8 ps), generation[0] stood
+# at +22.6 ps here and +0.19 ps flat: 22.4 ps apart. Both exceed one allowance and stay under two,
+# so paths into the slices' inputs are aimed at the setup aim plus twice the allowance at SS, by
+# the same swaps. Hold into a slice is read worse flat by up to the allowance at FF too, so hold
+# through each swapped cell keeps the hold aim plus that allowance.
 proc swap_into_slices {setup_target hold_keep} {
   set swapped {}
   functional 1
@@ -333,7 +336,7 @@ proc swap_into_slices {setup_target hold_keep} {
   puts "cells swapped into the slices: [dict size $swapped]"
   return [dict size $swapped]
 }
-swap_into_slices [expr {$setup_target + $derate_allowance(slow)}] $hold_target
+swap_into_slices [expr {$setup_target + 2.0 * $derate_allowance(slow)}] [expr {$hold_target + $derate_allowance(fast)}]
 
 # Slew on routed parasitics. Repair before routing aims under 250 ps, and in run top-17 an OR3x1
 # of the register file still read 352.8 ps at SS on its routed load (limit 320 ps). A driver whose
