@@ -7,7 +7,7 @@ gives the failing case, its severity, the fix now in the specification (or the
 reason for none) and the test or run that covers it. Rows from the protocol
 models follow the review rows.
 
-Results in the design of runs slice-18 and top-31: every bench run and case
+Results in the design of runs slice-18 and top-32: every bench run and case
 named below passes in sign-off's ``bench`` check on the RTL and in its
 ``gatesim`` check on the synthesized and final netlists of both levels, from
 four seeds; the reference model tests pass in ``make ci``; the message

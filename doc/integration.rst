@@ -66,7 +66,7 @@ The limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the
 virus power itself. It is shared 1.8% to the top, measured from the bumps, and
 0.6% to the slice, measured from its supply pins. All figures take the power
 over the virus traffic alone, with the memory port at its full rate. The quad
-of the repaired RTL (run top-31 with slice-18) draws 244.8 mW at TT (about
+of the repaired RTL (run top-32 with slice-18) draws 244.8 mW at TT (about
 350 mA at 0.7 V), made of four slices at 57.1 mW and about 16 mW of the top's
 own logic and counter SRAMs. SRAM power in the IR analysis is a fixed figure
 per macro from the specification (5 mW for each tag and shadow SRAM, 2 mW for
@@ -75,9 +75,9 @@ each PLRU and counter SRAM), and the power and drop figures are estimates.
 =======================================================  ======  ======  =====
 Static IR drop                                           VDD     VSS     Limit
 =======================================================  ======  ======  =====
-Top, virus power, nominal phase (sign-off, top-31)       1.516%  1.533%  1.8%
-Top, 1.25 times, nominal phase (own script, top-31)      1.87%   1.87%   2.25%
-Top, 1.25 times, swapped phase (own script, top-31)      1.86%   1.86%   2.25%
+Top, virus power, nominal phase (sign-off, top-32)       1.516%  1.533%  1.8%
+Top, 1.25 times, nominal phase (own script, top-32)      1.87%   1.87%   2.25%
+Top, 1.25 times, swapped phase (own script, top-32)      1.86%   1.86%   2.25%
 Slice, virus power, from its pins (sign-off, slice-18)   0.351%  0.348%  0.6%
 Stack, 1.25 times, worse phase (own script, slice-18)    2.31%   2.31%   3%
 =======================================================  ======  ======  =====
@@ -209,7 +209,7 @@ synchronizer on ``clk`` and the first stages of the other synchronizers (85
 flops in the top, none in a slice). The chain list that the flow writes gives,
 for each chain, its index, clock, scan ports, the slice it runs through, its
 length and its flops in order from ``scan_in``. The counts below are those of
-runs slice-18 and top-31.
+runs slice-18 and top-32.
 
 ==========  ================  ===========  ========  =======  =============
 Chains      Run through       Clock        Length    Inverts  Flops

@@ -523,6 +523,16 @@ count of violations left.
      - 0
      - 3,715.4
      - 30,878
+   * - top-32
+     - top
+     - top-30's unhold database; ECO with the pass into the slices' inputs aimed at twice the derate allowance (27 inputs, 61 swaps); sign-off at ``30466e1``: SIGNOFF PASS (30 checks); flat setup +5.07 ps at SS, on the same path as sign-off
+     - +5.1 (sign-off, SS); +121.9 (TT), +180.5 (FF)
+     - 0
+     - +14.3 (sign-off, SS); +7.7 (FF)
+     - 0
+     - 0
+     - 3,715.4
+     - 30,878
 
 Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 (slice-7 to slice-9), `top_place.rst`_ (top-1 and top-2), `top_route.rst`_
@@ -530,7 +540,7 @@ Records: `slice_place.rst`_ (runs slice-1 to slice-6), `slice_route.rst`_
 the top grid study and the ECO trials), `release.rst`_ (release runs,
 slice-14 and top-21), `hierarchy.rst`_ (slice-15, slice-16, top-22 and
 top-23: the slice's port budgets from flat timing, and the register clock
-on extracted parasitics) and `repairs.rst`_ (slice-17, slice-18 and top-24 to top-31:
+on extracted parasitics) and `repairs.rst`_ (slice-17, slice-18 and top-24 to top-32:
 the RTL repairs of release 1.0, the slice grid, the rebalance and unhold stages).
 
 .. _release.rst: release.rst

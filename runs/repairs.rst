@@ -570,7 +570,51 @@ share at 11.47% of 154,558 cells (top's own 2.11%), the IR phases at 1.87% /
   shift_fast       480.60        0.00       7.73        0.00  clean
 
 The worst flat path is now ``generation[0]`` into the same register
-(arrival 1,510.4 ps, required 1,510.6 ps). Its input, ``cfg_generation[0]``,
-stood above the 19.8 ps aim on the view, so the view reads the generation
-paths into slice 0 at least 19.6 ps better than flat timing, more than the
-allowance; the thin margin is listed as a weakness.
+(arrival 1,510.4 ps, required 1,510.6 ps). A session on top-31's ECO
+database, with the ECO's constraints and parasitics, read its input
+``cfg_generation[0]`` at +22.6 ps on the view, above the 19.8 ps aim: the
+view reads that path 22.4 ps better than flat timing, and ``generation[16]``
+19.3 ps better in top-30, both more than one allowance and less than two. The
+same session counted the slices' inputs under each aim: 10 under 25 ps, 19
+under 30 ps and 25 under 34.6 ps. Top-31 was signed off and recorded at
+``bf2877d``; top-32 takes the aim to twice the allowance.
+
+Top-32: setup into the slices at twice the allowance
+----------------------------------------------------
+
+Top-32 is top-30 from its unhold database on, with the ECO of ``30466e1``,
+built by ``make top-gds top-bumps`` in the working checkout with eight
+threads (ECO, corner sessions, final stage and GDS again). The pass over the
+slices' inputs aims at 5 ps plus twice the derate allowance at SS (34.7 ps)
+and keeps hold through each swapped cell at 5 ps plus the allowance at FF
+(14.6 ps). It found 27 inputs under the aim (17 generation bits into slice
+0, 9 request payload bits into slice 3 and one into slice 2), swapped 61
+cells, and brought all but one to the aim: ``cfg_generation[4]`` stopped at
+31.3 ps (6.0 ps before the pass) after four swaps, the last walk finding no
+swap that raised it within the hold keep. ``cfg_generation[0]`` went from 22.6 to 41.8 ps. The
+stage took 1,866 s; the corner sessions (144 s) swapped nothing more and read
++5.1 ps of setup at SS and +14.3 ps of hold in the functional mode.
+
+``signoff run -j 12 signoff/slc_quad.toml --record`` at ``30466e1`` (12
+cores, 3,450 s to the last check) gave SIGNOFF PASS with the figures of
+top-30 and top-31 to the tenth of a picosecond (setup +5.1 / +121.9 /
++180.5 ps, hold +14.3 / +10.5 / +7.7 ps, shift setup +377.6 ps, clk port skew
+15.4 / 15.7 / 14.9 ps, clock slew 45.2 ps, signal slew 297.6 ps, IR 1.516% /
+1.533%, power 244.8 mW, mutants 27 of 30 and 20 of 20).
+
+The own scripts on top-32 with slice-18 pass: scan shift on 40 chains of 305
+to 502 flops, the four-state reset check on both routed netlists, the SLVT
+share at 11.49% of 154,558 cells (top's own 2.20%), the IR phases at 1.25
+times the virus power (the top 1.87% / 1.87% nominal and 1.86% / 1.86%
+swapped, stacked 2.31% / 2.31% and 2.30% / 2.29% against 3%), and flat
+timing, whose worst functional path at SS is now sign-off's own::
+
+  mode/corner   setup WNS   setup TNS   hold WNS    hold TNS  check_setup  (ps)
+  func_slow          5.07        0.00      14.27        0.00  clean
+  func_fast        180.47        0.00       7.73        0.00  clean
+  shift_slow       110.43        0.00      14.27        0.00  clean
+  shift_fast       480.60        0.00       7.73        0.00  clean
+
+The five worst flat setup paths at SS end in the top (``throttle_rate[12]``
+into ``g_class[1].tokens[9]`` at +5.07 ps, the fifth at +10.48 ps); no path
+into a slice is among them.

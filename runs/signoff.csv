@@ -12,7 +12,7 @@ slc_quad,exceptions,13
 slc_quad,hold_slack_ns,0.007726
 slc_quad,max_delays_ns,11
 slc_quad,period_ns,1
-slc_quad,power_mw,244.783
+slc_quad,power_mw,244.784
 slc_quad,setup_slack_ns,0.005065
 slc_quad,synth_cells,24373
 slc_quad,timed_endpoints,12926

@@ -303,6 +303,16 @@ placement of slice-15 and slice-16, not from a change of the grid.
      - VSS
      - 1.533%
      - ``u_slice2`` (302.6, 128.5) um
+   * - ``top32_vdd.png``
+     - top-32 with slice-18, sign-off, nominal phase, power over the virus window
+     - VDD
+     - 1.516%
+     - ``u_slice1`` (190.3, 128.9) um
+   * - ``top32_vss.png``
+     - top-32 with slice-18, sign-off, nominal phase, power over the virus window
+     - VSS
+     - 1.533%
+     - ``u_slice2`` (302.6, 128.5) um
 
 At 1.25 times the virus power (``scripts/ir_phases.py`` on top-23 with
 slice-16) the top reads 1.86% / 1.86% at the nominal phase and 1.84% / 1.84%

@@ -18,8 +18,8 @@ took effect only on the TCK edge that leaves Update-DR. A fourth repair makes
 1149.1 requires. The slice's RTL is unchanged by the fourth. The slice of
 this commit (run slice-18) gave SIGNOFF PASS at its level at `bebf053`
 (28 checks, the bench of the TAP reset repair included). The quad (run
-top-31, the RTL of the four repairs on slice-18, the flow of this commit)
-gave SIGNOFF PASS at `c1613ab` (30 checks), and every one of the project's
+top-32, the RTL of the four repairs on slice-18, the flow of this commit)
+gave SIGNOFF PASS at `30466e1` (30 checks), and every one of the project's
 own scripts passes on it, flat timing across the hierarchy included
 (runs/repairs.rst).
 Release 1.0 and its clean-checkout run are recorded in runs/release.rst. No
@@ -30,10 +30,10 @@ clean-checkout `make signoff` has been run at this commit.
 Slice figures come from run slice-18 (the slice flow of this commit), from
 `signoff run --record` in the working checkout at `bebf053`, which wrote the
 slice's rows of `runs/signoff.csv`. Quad figures come from `signoff run
---record` on top-31 with slice-18 at commit `c1613ab`, which wrote the quad's
+--record` on top-32 with slice-18 at commit `30466e1`, which wrote the quad's
 rows. Bench, coverage and mutant figures come from the same runs, and scan,
 reset-check, SLVT, IR-phase and flat-timing figures from the own scripts on
-top-31 with slice-18. The SRAM timing views are typical-only, so every slack
+top-32 with slice-18. The SRAM timing views are typical-only, so every slack
 is an estimate. Runs are listed in [runs/index.rst](runs/index.rst) and
 recorded in [runs/closure.rst](runs/closure.rst),
 [runs/release.rst](runs/release.rst), [runs/hierarchy.rst](runs/hierarchy.rst)
@@ -47,25 +47,25 @@ and [runs/repairs.rst](runs/repairs.rst).
 | memory port under the virus | 4 requests in 5 cycles | 800 per 1,000 cycles over the power window | bench run `virus` |
 | slice setup, SS / TT / FF, functional mode | at least 0 | +10.7 / +133.9 / +199.6 ps (slice-18) | sign-off |
 | slice hold, SS / TT / FF, both modes | at least 0 | +24.8 / +17.0 / +9.1 ps (slice-18) | sign-off |
-| quad setup, SS / TT / FF, functional mode | at least 0 | +5.1 / +121.9 / +180.5 ps, output setup +89.4 ps at SS (`mem_valid`) | sign-off, top-31 |
-| quad hold, SS / TT / FF, both modes | at least 0 | +14.3 / +10.5 / +7.7 ps | sign-off, top-31 |
-| shift mode setup at SS, slice / quad | at least 0 | +246.1 ps (slice-18) / +377.6 ps (top-31) | sign-off |
-| flat timing across the hierarchy | at least 0 | functional setup +0.19 ps at SS (`generation[0]` into slice 0's `head_current`) and +180.47 ps at FF; hold +14.27 ps (SS) and +7.73 ps (FF); shift mode setup +110.43 ps | `scripts/flat_sta.py`, top-31 with slice-18 |
-| static IR drop at the virus power | slice 0.6%, top 1.8% | slice 0.351% / 0.348% (slice-18); top 1.516% / 1.533% (top-31) | sign-off |
-| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | stacked 2.31% / 2.31% (nominal), 2.30% / 2.29% (swapped); top alone 1.87% against 2.25% | `scripts/ir_phases.py`, top-31 with slice-18 |
-| power under the virus, averaged over virus traffic alone | | slice 57.1 mW (slice-18), quad 244.8 mW (top-31) | sign-off |
-| clock slew at TT | 60 ps | slice 37.4 ps (slice-18); top 45.2 ps (top-31) | sign-off |
-| port register skew on `clk` at SS | 50 ps | slice 32.5 ps (slice-18); top 15.4 ps (top-31; 15.7 and 14.9 ps at TT and FF) | sign-off |
-| signal slew | 320 ps | slice 292.7 ps (slice-18), top 297.6 ps (top-31) | sign-off |
-| DRC, LVS, equivalence, gate-level bench, crossings, macros, grid | clean | pass at both levels (slice-18, top-31) | sign-off |
+| quad setup, SS / TT / FF, functional mode | at least 0 | +5.1 / +121.9 / +180.5 ps, output setup +89.4 ps at SS (`mem_valid`) | sign-off, top-32 |
+| quad hold, SS / TT / FF, both modes | at least 0 | +14.3 / +10.5 / +7.7 ps | sign-off, top-32 |
+| shift mode setup at SS, slice / quad | at least 0 | +246.1 ps (slice-18) / +377.6 ps (top-32) | sign-off |
+| flat timing across the hierarchy | at least 0 | functional setup +5.07 ps at SS (`throttle_rate[12]` into `g_class[1].tokens[9]`, as in sign-off) and +180.47 ps at FF; hold +14.27 ps (SS) and +7.73 ps (FF); shift mode setup +110.43 ps | `scripts/flat_sta.py`, top-32 with slice-18 |
+| static IR drop at the virus power | slice 0.6%, top 1.8% | slice 0.351% / 0.348% (slice-18); top 1.516% / 1.533% (top-32) | sign-off |
+| IR drop at 1.25 times the virus power, both bump phases, stacked over both levels | 3% | stacked 2.31% / 2.31% (nominal), 2.30% / 2.29% (swapped); top alone 1.87% against 2.25% | `scripts/ir_phases.py`, top-32 with slice-18 |
+| power under the virus, averaged over virus traffic alone | | slice 57.1 mW (slice-18), quad 244.8 mW (top-32) | sign-off |
+| clock slew at TT | 60 ps | slice 37.4 ps (slice-18); top 45.2 ps (top-32) | sign-off |
+| port register skew on `clk` at SS | 50 ps | slice 32.5 ps (slice-18); top 15.4 ps (top-32; 15.7 and 14.9 ps at TT and FF) | sign-off |
+| signal slew | 320 ps | slice 292.7 ps (slice-18), top 297.6 ps (top-32) | sign-off |
+| DRC, LVS, equivalence, gate-level bench, crossings, macros, grid | clean | pass at both levels (slice-18, top-32) | sign-off |
 | outline | slice 21,400 um2, quad 113,500 um2 | slice 104.11 x 205.20 um (21,364 um2), quad 476.28 x 238.14 um (113,421 um2, floorplan unchanged) | sign-off goals |
-| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,592 / 30,920 (slice-18), top 24,373 / 30,878 (top-31) | sign-off, `scripts/slvt_share.py` |
-| SLVT share of cells | at most 32% | quad 11.47% of 154,558 cells (slice 13.81%, top's own 2.11%) | `scripts/slvt_share.py`, top-31 with slice-18 |
-| scan | every flop but the TAP and the synchronizers' first stages | quad 40 chains of 305 to 502 flops (18,725 flops), shift simulation passes (top-31 with slice-18); both stages of the BIST start's TAP reset synchronizer stay off the chains, since the kit's scan flop has no asynchronous clear | `scripts/scan_shift.py` |
-| no unknown control output after reset | none | none on the RTL and on both routed netlists (top-31 with slice-18) | `scripts/reset_xcheck.sh` |
+| cells at synthesis / placed | plan: slice 22,000, top 12,000 | slice 25,592 / 30,920 (slice-18), top 24,373 / 30,878 (top-32) | sign-off, `scripts/slvt_share.py` |
+| SLVT share of cells | at most 32% | quad 11.49% of 154,558 cells (slice 13.81%, top's own 2.20%) | `scripts/slvt_share.py`, top-32 with slice-18 |
+| scan | every flop but the TAP and the synchronizers' first stages | quad 40 chains of 305 to 502 flops (18,725 flops), shift simulation passes (top-32 with slice-18); both stages of the BIST start's TAP reset synchronizer stay off the chains, since the kit's scan flop has no asynchronous clear | `scripts/scan_shift.py` |
+| no unknown control output after reset | none | none on the RTL and on both routed netlists (top-32 with slice-18) | `scripts/reset_xcheck.sh` |
 | coverage, lines and branches, quad / slice | at least 90% | 99.86% and 99.33% / 99.78% and 99.29% | sign-off |
 | mutants caught, quad / slice | 26 of 30 and 14 of 20 | quad 27 and 20, slice 30 and 20 | sign-off |
-| memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on the routed netlists of both levels | bench run `bist`, sign-off gate-level bench (top-31, slice-18) |
+| memory BIST of all 26 SRAMs from the TAP | passes | passes on RTL and on the routed netlists of both levels | bench run `bist`, sign-off gate-level bench (top-32, slice-18) |
 
 ## Closed and open
 
@@ -89,7 +89,7 @@ the release bars included. Since then, the three RTL repairs and the TAP reset r
 each, the power virus at the memory port's rate with its power window, and the
 cases that the interface and integration notes left open are closed. The slice's IR share under that virus is met by the slice grid of this
 commit (slice-18: 0.351% / 0.348% against 0.6%), on the slice alone. Both
-levels of this commit's design are signed off: slice-18 and top-31 give
+levels of this commit's design are signed off: slice-18 and top-32 give
 SIGNOFF PASS, with the TAP reset repair's crossings, recovery and removal
 checks on the layout, and the project's own scripts pass on them.
 
@@ -114,7 +114,7 @@ Open:
 - Requirement 1 is missed for requests that change no tag state: every WRITE
   and INVAL takes two slots, as does a FILL that chooses its way again
   (specification, Throughput and latency).
-- No clean-checkout `make signoff` has been run at this commit. Top-31 is
+- No clean-checkout `make signoff` has been run at this commit. Top-32 is
   top-30's layout up to the unhold stage, with the ECO and later stages of
   this commit run again by `make`. Top-30 was built by `make` in working
   checkouts of the same content, resumed at detailed routing after a session
@@ -144,13 +144,12 @@ Open:
 
 Known weaknesses:
 
-- Flat timing passes functional setup at SS by 0.19 ps only, on
-  `generation[0]` into slice 0's `head_current`. The top's ECO aims setup
-  into a slice's inputs at 5 ps plus 5% of the slice's largest insertion delay
-  at SS (19.8 ps in all) on the slice's view, while flat timing reads the
-  generation paths into slice 0 more than that allowance worse than the view:
-  19.3 ps on bit 16 in top-30, and at least 19.6 ps on bit 0 in top-31, whose
-  view slack was above the aim.
+- The top's ECO aims setup into a slice's inputs at 5 ps plus twice 5% of
+  the slice's largest insertion delay at SS (34.7 ps in all) on the slice's
+  view. The factor two comes from two paths measured flat (generation bits
+  16 and 0 into slice 0, 19.3 and 22.4 ps worse flat than on the view), not
+  from the view, which takes the slice's clock tree without the derates;
+  flat timing (`scripts/flat_sta.py`) stays the check of those paths.
 - In test mode the BIST start's copy of the TAP reset bypasses its
   synchronizer, so a `jtag_trst_n` pulse that no rising `clk` edge samples,
   with the start toggle at 1 from an earlier start, starts a BIST (seen in a
